@@ -54,14 +54,14 @@
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=counters",
       "+test=access",
       "+test=errors",
-      "+test=hazards",
+      "+test=hazards +then=dma_rmw",
       "+test=reset_core",
       "+test=reset_control",
-      "+test=reset_tap",
-      "+test=bist",
+      "+test=reset_tap +then=tap_states",
+      "+test=bist +then=bist_abort",
       "+test=ordering",
       "+test=ordering +seed=2",
       "+test=reset_core +seed=2"

@@ -24,7 +24,7 @@ sdc = ["flow/vlsu_part/shift.sdc"]
 name = "mbist"
 sdc = ["flow/vlsu_part/mbist.sdc"]
 
-# every port is registered beside its pin, and the top takes 70% of the cycle
+# every port is registered inside the partition, and the top takes 70% of the cycle
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -54,3 +54,9 @@ reason = "scan chains are stitched after global placement, and the RTL ties scan
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition takes its reset already synchronized and opens its clock gates on scan_en, so nothing inside reads test_mode; the port stays in the partition's scan interface beside scan_en"
+
+# code that no input at the ports reaches
+[[coverage.exclude]]
+module = "vlsu_bist_collar"
+text = ["register_compare && mismatch"]
+reason = "a collar's compare fails only when its macro returns other data than the march wrote; the macro models are fault-free, the march writes every row before it reads it, and the bench may not reach inside the design to plant a memory fault"

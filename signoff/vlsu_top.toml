@@ -116,3 +116,14 @@ output_ns = [0.0, 20.0]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a lockup latch, open while clk is low, holds each chain's last clk bit for half a shift cycle, so that the ctl_clk flops behind the clock gate cannot take it early"
+
+# code that no input at the ports reaches
+[[coverage.exclude]]
+module = "vlsu_bist_collar"
+text = ["register_compare && mismatch"]
+reason = "a collar's compare fails only when its macro returns other data than the march wrote; the macro models are fault-free, the march writes every row before it reads it, and the bench may not reach inside the design to plant a memory fault"
+
+[[coverage.exclude]]
+module = "vlsu_mbist"
+text = ["default: begin"]
+reason = "the state register is reset to STOPPED and every arm assigns one of the six named states, so the two unused codes of its three bits never occur after reset"

@@ -1147,16 +1147,386 @@ package vlsu_tb_tests_pkg;
       check_errors("ordering");
     endtask
 
-    task run();
-      int seed;
-      seed = 1;
-      void'($value$plusargs("test=%s", test_name));
-      void'($value$plusargs("seed=%d", seed));
-      random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
-      if (test_name == "bist")
-        watchdog_cycles = 70000;
-      reset_all();
-      case (test_name)
+    // counters, log loss and ERR_CLEAR
+
+    // the double-error counter counts every uncorrectable read up to 0xffff and then holds it. Eight elements in
+    // banks 0 to 3 and eight in banks 4 to 7 hold double errors under aligned loads, and one beat in each bank pair
+    // under dma reads, so up to twelve events come in one cycle. The log and its collector fill up, later doubles
+    // on a bank half that already holds an unlogged one are lost, and the overflow bit rises.
+    task run_counters();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] counts;
+      logic [1:0]  response;
+      int          base;
+      int          beat [4];
+      int          loads;
+      int          reads;
+      int          expected;
+      int          records;
+      bit          read_empty;
+
+      // ERR_CLEAR is write-only and reads 0, ERR_COUNT reads 0 after reset
+      axi_read(REG_ERR_CLEAR, 0, value, response);
+      if (response != RESP_OKAY || value != 32'h0)
+        fail($sformatf("ERR_CLEAR read answered %b with %08h, expected OKAY and 0", response, value));
+      reg_expect(REG_ERR_COUNT, '1, 32'h0, "after reset");
+      model.events.delete();
+
+      base = 4096;
+      beat = '{1100, 1101, 1102, 1103};
+      fill_memory(base, 16, 0, 0);
+      for (int k = 0; k < 4; k++)
+        dma_queue.push_back(dma_command(1, beat[k]));
+      wait_idle();
+      inject_vector(7'b0000011, unit_command(1, base, 8'hff));
+      inject_vector(7'b0011000, unit_command(1, base + 8, 8'hff));
+      for (int k = 0; k < 4; k++)
+        inject_dma(7'b1000100, dma_command(1, beat[k]));
+
+      // 6,191 loads and 4,000 dma reads give 65,528 events, seven short of the ceiling
+      loads = 6191;
+      reads = 4000;
+      for (int k = 0; k < loads; k++)
+        vector_queue.push_back(unit_command(0, base + 8 * (k % 2), 8'hff));
+      for (int k = 0; k < reads; k++)
+        dma_queue.push_back(dma_command(0, beat[k % 4]));
+      wait_idle(20000);
+      cycles(40);
+      expected = model.events.size();
+      if (expected != 8 * loads + 4 * reads)
+        fail($sformatf("bench: the model counted %0d uncorrectable reads, %0d expected", expected, 8 * loads + 4 * reads));
+      reg_expect(REG_ERR_COUNT, '1, {16'(expected), 16'h0}, "uncorrectable reads just below the ceiling");
+
+      // two more loads pass the ceiling: the count holds at 0xffff and does not wrap
+      vector_queue.push_back(unit_command(0, base, 8'hff));
+      vector_queue.push_back(unit_command(0, base + 8, 8'hff));
+      wait_idle();
+      cycles(40);
+      reg_expect(REG_ERR_COUNT, '1, 32'hffff_0000, "uncorrectable reads past the ceiling");
+      vector_queue.push_back(unit_command(0, base, 8'hff));
+      wait_idle();
+      cycles(40);
+      reg_expect(REG_ERR_COUNT, '1, 32'hffff_0000, "uncorrectable reads past the ceiling, once more");
+
+      // a write of ERR_CLEAR without axi_wstrb[0] changes nothing
+      axi_write(REG_ERR_CLEAR, 32'h1, 4'b1110, 0, response);
+      if (response != RESP_OKAY)
+        fail($sformatf("ERR_CLEAR write without strobe 0 answered %b", response));
+      cycles(8);
+      reg_expect(REG_ERR_COUNT, '1, 32'hffff_0000, "after ERR_CLEAR without strobe 0");
+
+      // the log is full and records were lost
+      reg_read(REG_ERR_STATUS, status);
+      if (status[1] != 1'b1 || status[0] != 1'b1 || status[12:8] != 5'd16)
+        fail($sformatf("ERR_STATUS reads %08h after lost records, expected overflow, not empty and 16 entries", status));
+
+      // every record is a read double of an injected element, with the source that read it
+      records = 0;
+      read_empty = 0;
+      for (int i = 0; i < 60 && !read_empty; i++) begin
+        reg_read(REG_ERR_LOG, value);
+        if (!value[31]) begin
+          // records that wait in the collector move into the log within a few control cycles
+          cycles(16);
+          reg_read(REG_ERR_STATUS, status);
+          if (status[12:8] == 0) begin
+            read_empty = 1;
+            break;
+          end
+          continue;
+        end
+        records++;
+        begin
+          error_record_t record;
+          int e;
+          record = error_record_t'(value[17:0]);
+          e = int'(record.element);
+          if (record.kind != KIND_READ_DOUBLE)
+            fail($sformatf("log record %s after uncorrectable reads only", record_text(record)));
+          else if (e >= base && e < base + 16) begin
+            if (record.source != SOURCE_VECTOR)
+              fail($sformatf("log record %s: the element was read only by loads", record_text(record)));
+          end else if (e / 4 == beat[0] || e / 4 == beat[1] || e / 4 == beat[2] || e / 4 == beat[3]) begin
+            if (record.source != SOURCE_DMA)
+              fail($sformatf("log record %s: the element was read only by dma reads", record_text(record)));
+          end else
+            fail($sformatf("log record %s of an element without an error", record_text(record)));
+        end
+      end
+      $display("counters: %0d uncorrectable reads counted to the ceiling, %0d log records read", expected + 24, records);
+      // the log holds 16, and each of the 16 bank halves holds at most one more double
+      if (!read_empty || records < 16 || records > 33)
+        fail($sformatf("%0d records read from the log after it was full, expected 16 to 33 and then empty", records));
+      reg_expect(REG_ERR_STATUS, 32'h0000_1f03, 32'h0000_0002, "log read empty, overflow kept");
+      reg_write(REG_ERR_STATUS, 32'h2);
+      reg_expect(REG_ERR_STATUS, 32'h0000_1f03, 32'h0, "after the overflow clear");
+
+      // ERR_CLEAR clears both counters, and counting starts again from 0
+      reg_write(REG_ERR_CLEAR, 32'h1);
+      cycles(8);
+      reg_expect(REG_ERR_COUNT, '1, 32'h0, "after ERR_CLEAR at the ceiling");
+      model.events.delete();
+      vector_queue.push_back(unit_command(0, base + 8, 8'hff));
+      dma_queue.push_back(dma_command(0, beat[0]));
+      check_errors("uncorrectable reads after ERR_CLEAR");
+
+      // full stores remove the errors
+      vector_queue.push_back(unit_command(1, base, 8'hff));
+      vector_queue.push_back(unit_command(1, base + 8, 8'hff));
+      for (int k = 0; k < 4; k++)
+        dma_queue.push_back(dma_command(1, beat[k]));
+      vector_queue.push_back(unit_command(0, base, 8'hff));
+      vector_queue.push_back(unit_command(0, base + 8, 8'hff));
+      for (int k = 0; k < 4; k++)
+        dma_queue.push_back(dma_command(0, beat[k]));
+      check_errors("loads after the errors were overwritten");
+    endtask
+
+    // the 1149.1 state machine: scans that pause in Pause-IR and Pause-DR, leave Capture straight to Exit1, and
+    // return to Test-Logic-Reset with five TMS ones from Pause-DR. Each scan must give what a plain scan gives.
+
+    task tap_steps(input logic [31:0] tms, input int count);
+      bit unused;
+      for (int i = 0; i < count; i++)
+        tap_step(tms[i], 0, unused);
+    endtask
+
+    // shifts bits first to first + count - 1 of value in Shift-IR or Shift-DR; the last one leaves to Exit1
+    task tap_shift(input logic [63:0] value, input int first, input int count, inout logic [63:0] captured);
+      bit tdo;
+      for (int i = first; i < first + count; i++) begin
+        tap_step(i == first + count - 1, value[i], tdo);
+        captured[i] = tdo;
+      end
+    endtask
+
+    // from Exit1: Pause for some cycles, Exit2, and back to Shift
+    task tap_pause_and_return(int pauses);
+      tap_steps(32'b0, 1);
+      tap_steps(32'b0, pauses);
+      tap_steps(32'b01, 2);
+    endtask
+
+    task run_tap_states();
+      logic [63:0] captured;
+      logic [63:0] pattern;
+
+      // BYPASS loaded by an instruction scan that pauses after two bits, and again before Update-IR
+      tap_leave_reset();
+      captured = '0;
+      tap_steps(32'b0011, 4);                       // Select-DR, Select-IR, Capture-IR, Shift-IR
+      tap_shift({60'h0, IR_BYPASS}, 0, 2, captured);
+      tap_pause_and_return(3);
+      tap_shift({60'h0, IR_BYPASS}, 2, 2, captured);
+      tap_steps(32'b110, 3);                        // Pause-IR, Exit2-IR, Update-IR
+      tap_steps(32'b0, 1);                          // Run-Test/Idle
+      if (captured[3:0] != 4'b0001)
+        fail($sformatf("Capture-IR loaded %b in a paused scan, expected 0001", captured[3:0]));
+
+      // BYPASS data scan with two pauses, the second left through Exit2-DR to Update-DR
+      pattern = {random32(), random32()};
+      captured = '0;
+      tap_steps(32'b001, 3);                        // Select-DR, Capture-DR, Shift-DR
+      tap_shift(pattern, 0, 8, captured);
+      tap_pause_and_return(2);
+      tap_shift(pattern, 8, 12, captured);
+      tap_steps(32'b0110, 4);                       // Pause-DR, Exit2-DR, Update-DR, Run-Test/Idle
+      if (captured[0] != 1'b0 || captured[19:1] != pattern[18:0])
+        fail($sformatf("paused BYPASS scan returned %05h for %05h", captured[19:0], pattern[19:0]));
+
+      // Capture-IR straight to Exit1-IR and Update-IR: the captured 0001 becomes the instruction, IDCODE
+      tap_steps(32'b011011, 6);                     // Select-DR, Select-IR, Capture-IR, Exit1-IR, Update-IR, Run-Test/Idle
+      captured = '0;
+      tap_steps(32'b001, 3);
+      tap_shift(64'h0, 0, 10, captured);
+      tap_pause_and_return(1);
+      tap_shift(64'h0, 10, 22, captured);
+      tap_steps(32'b01, 2);                         // Update-DR, Run-Test/Idle
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE after an instruction scan with no shift reads %08h, expected %08h", captured[31:0],
+                       IDCODE_VALUE));
+
+      // Capture-DR straight to Exit1-DR, Pause-DR, Exit2-DR and Shift-DR: the captured IDCODE shifts out whole
+      captured = '0;
+      tap_steps(32'b101, 3);                        // Select-DR, Capture-DR, Exit1-DR
+      tap_pause_and_return(2);
+      tap_shift(64'h0, 0, 32, captured);
+      tap_steps(32'b01, 2);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE shifted after Capture-DR, Exit1-DR and Pause-DR reads %08h, expected %08h",
+                       captured[31:0], IDCODE_VALUE));
+
+      // five TMS ones from Pause-DR reach Test-Logic-Reset, which selects IDCODE
+      tap_ir(IR_BYPASS);
+      tap_steps(32'b0101, 4);                       // Select-DR, Capture-DR, Exit1-DR, Pause-DR
+      tap_steps(32'b11111, 5);
+      tap_at_reset = 1;
+      check_idcode("five TMS ones from Pause-DR");
+    endtask
+
+    // memory bist aborts: while the controller waits for a datapath that never becomes idle, and at each cycle
+    // around the point where the datapath turns idle and the march begins
+
+    task wait_ports_closed(int cycles_closed, int limit, string what);
+      int waited;
+      waited = 0;
+      while (ports_closed_run < cycles_closed && waited < limit) begin
+        @(posedge bus.clk);
+        waited++;
+      end
+      #(DRIVE_NS);
+      if (ports_closed_run < cycles_closed)
+        fail($sformatf("%s: the ports were not closed for %0d cycles", what, cycles_closed));
+    endtask
+
+    task wait_load_offered();
+      int waited;
+      waited = 0;
+      while (!bus.vec_ld_valid && waited < 100) begin
+        @(negedge bus.clk);
+        waited++;
+      end
+      if (!bus.vec_ld_valid)
+        fail("bench: the held load was not offered");
+    endtask
+
+    task run_bist_abort();
+      logic [63:0] captured;
+      logic [17:0] status;
+      longint aborted;
+      int waited;
+
+      // a load and a dma read whose data is not taken keep the datapath busy, so the test waits for it
+      fill_memory(0, 256, 0, 0);
+      load_ready_percent = 0;
+      dma_ready_percent = 0;
+      vector_queue.push_back(unit_command(0, 0, 8'hff));
+      dma_queue.push_back(dma_command(0, 8));
+      wait_vector_sent();
+      wait_load_offered();
+      waited = 0;
+      while (!bus.dma_rsp_valid && waited < 100) begin
+        @(negedge bus.clk);
+        waited++;
+      end
+      if (!bus.dma_rsp_valid)
+        fail("bench: the held dma read was not offered");
+
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr(64'h1, 2, captured);
+      wait_ports_closed(400, 600, "a test waiting for the datapath");
+      tap_ir(IR_MBIST_STATUS);
+      mbist_status(status);
+      if (status[1:0] != 2'b10)
+        fail($sformatf("MBIST_STATUS %05h while the test waits for the datapath, expected running", status));
+      if (!bus.vec_ld_valid || !bus.dma_rsp_valid)
+        fail("the held load or dma read was withdrawn while the test waits");
+
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr(64'h2, 2, captured);
+      aborted = bus.cycle;
+      wait_ports_open(64, "abort of a test waiting for the datapath");
+      $display("bist abort while waiting for the datapath: ports open %0d cycles after the abort", bus.cycle - aborted);
+      tap_ir(IR_MBIST_STATUS);
+      mbist_status(status);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("MBIST_STATUS %05h after the abort of a waiting test, expected neither done nor running", status));
+
+      // the transfers taken before the start complete, and the test never had the macros, so the scratchpad
+      // holds what was written before it
+      load_ready_percent = 100;
+      dma_ready_percent = 100;
+      wait_idle();
+      read_back(0, 256);
+      read_back_dma(0, 64);
+
+      // an abort at each cycle around the point where the held load is taken and the march can begin
+      tap_ir(IR_MBIST_CTRL);
+      // eleven releases 4 to 14 cycles ahead of the abort request put it into the wait for the datapath, the
+      // quiet cycles before the march, and the march itself
+      for (int x = 4; x <= 14; x++) begin
+        vector_queue.push_back(unit_command(1, 0, 8'hff));
+        wait_idle();
+        load_ready_percent = 0;
+        vector_queue.push_back(unit_command(0, 0, 8'hff));
+        wait_vector_sent();
+        wait_load_offered();
+        tap_dr(64'h1, 2, captured);
+        wait_ports_closed(30, 200, "a test started over a held load");
+        fork
+          tap_dr(64'h2, 2, captured);
+          begin
+            // the abort request rises at the seventh rising tck edge after this falling one
+            @(negedge bus.tck);
+            #(650.0 - real'(x) * 8.68);
+            load_ready_percent = 100;
+          end
+        join
+        aborted = bus.cycle;
+        wait_ports_open(64, $sformatf("abort %0d cycles after the held load was released", x));
+        wait_idle();
+        // the march may have begun, and then the scratchpad contents are undefined
+        model.forget_all();
+      end
+      tap_ir(IR_MBIST_STATUS);
+      mbist_status(status);
+      if (status[1:0] != 2'b00)
+        fail($sformatf("MBIST_STATUS %05h after the aborts, expected neither done nor running", status));
+
+      // both ports work after the aborts
+      fill_memory(0, 256, 64, 32);
+      read_back(0, 256);
+      read_back_dma(64, 32);
+      check_errors("after the bist aborts");
+    endtask
+
+    // dma beats to a bank that a stream of read-modify-writes keeps busy: the queue of the bank fills, so a dma
+    // word that has waited its 8 cycles still waits for a queue entry
+    task run_dma_rmw();
+      vector_command_t command;
+      dma_request_t request;
+      fill_memory(0, 1024, 0, 0);
+      for (int k = 0; k < 6; k++) begin
+        // stride 64 bytes puts all eight lanes in bank 0, rows 8k to 8k + 7, each a partial store
+        command = strided_command(1, 128 * k + (k % 2), 64, 8'hff);
+        for (int l = 0; l < 8; l++)
+          command.strb[4 * l +: 4] = 4'b0001 << ((l + k) % 4);
+        vector_queue.push_back(command);
+      end
+      for (int k = 0; k < 4; k++) begin
+        // beats 200 + 4k are words of banks 0 and 1 in rows 50 + k
+        request = dma_command(1, 200 + 4 * k);
+        if (k % 2 == 1)
+          request.strb = 16'h0f3c;
+        dma_queue.push_back(request);
+        dma_queue.push_back(dma_command(0, 200 + 4 * k));
+      end
+      wait_idle();
+      for (int k = 0; k < 6; k++)
+        vector_queue.push_back(as_load(strided_command(0, 128 * k + (k % 2), 64, 8'hff)));
+      read_back_dma(200, 16);
+      read_back(0, 1024);
+
+      // the same with the dma beats offered first and the partial stores behind them
+      for (int k = 0; k < 4; k++)
+        dma_queue.push_back(dma_command(1, 216 + 4 * k));
+      for (int k = 0; k < 6; k++) begin
+        command = strided_command(1, 128 * k + 2 * (k % 2) + 1, 64, 8'hff);
+        for (int l = 0; l < 8; l++)
+          command.strb[4 * l +: 4] = 4'b0010;
+        vector_queue.push_back(command);
+      end
+      for (int k = 0; k < 4; k++)
+        dma_queue.push_back(dma_command(0, 216 + 4 * k));
+      wait_idle();
+      read_back(0, 1024);
+      check_errors("dma beats beside read-modify-writes in their bank");
+    endtask
+
+    task run_test(string name);
+      test_name = name;
+      case (name)
         "workload": run_workload();
         "latency": run_latency();
         "access": run_access();
@@ -1167,8 +1537,42 @@ package vlsu_tb_tests_pkg;
         "reset_tap": run_reset_tap();
         "bist": run_bist();
         "ordering": run_ordering();
-        default: fail($sformatf("no test named %s", test_name));
+        "counters": run_counters();
+        "tap_states": run_tap_states();
+        "bist_abort": run_bist_abort();
+        "dma_rmw": run_dma_rmw();
+        default: fail($sformatf("no test named %s", name));
       endcase
+    endtask
+
+    // +test=NAME runs one test after reset. +then=NAME runs a second one in the same run, after all
+    // three resets once more, because the design allows twelve runs at most.
+    task run();
+      int seed;
+      string first;
+      string second;
+      seed = 1;
+      first = "workload";
+      second = "";
+      void'($value$plusargs("test=%s", first));
+      void'($value$plusargs("then=%s", second));
+      void'($value$plusargs("seed=%d", seed));
+      random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+      test_name = first;
+      if (first == "bist" || second == "bist")
+        watchdog_cycles = 70000;
+      reset_all();
+      run_test(first);
+      if (second != "") begin
+        wait_idle();
+        if (traffic_idle() == 0)
+          fail("traffic still outstanding at the end of the first test");
+        $display("run %s: done at cycle %0d, %0d errors; %s follows", first, bus.cycle, error_count, second);
+        test_name = second;
+        reset_all();
+        core_reset_acted();
+        run_test(second);
+      end
       finish();
     endtask
 
