@@ -1,7 +1,7 @@
 Johor-VLSU design review
 ========================
 
-The plan was reviewed twice before design work, against the requirements only. Each finding is a failing case worked through the plan. Findings R1 to R14 come from the first review and S1 to S5 from the second, and every fix is part of the specification. The change of the load buffer (L1 to L4) and the change of the bank arbitration found in verification (V1) are recorded in the sections after the table. A finding is serious when it breaks a requirement or can lose or corrupt data, and minor otherwise. S3 is open.
+The plan was reviewed twice before design work, against the requirements only. Each finding is a failing case worked through the plan. Findings R1 to R14 come from the first review and S1 to S5 from the second, and every fix is part of the specification. The change of the load buffer (L1 to L4), the change of the bank arbitration found in verification (V1) and the change of the load buffer's clock gating found in layout (T1) are recorded in the sections after the table. A finding is serious when it breaks a requirement or can lose or corrupt data, and minor otherwise. S3 is open.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,25 @@ The testbench found one fault in the plan's arbitration, and its fix changed the
      - With the order vector, DMA, scrub, the peak workload stalled once in 512 aligned unit-stride commands. Random DMA beats took the free slots of the scrubber's bank until the scrub request had waited 8 cycles, and the aged request took a slot from the aligned vector stream, so the stream fell below eight elements per cycle.
      - Each bank grants an aged DMA request, an aged scrub request, the vector command, the scrub request and the DMA request, in that order. The scrubber walks the banks in turn, so with it ahead of DMA in a free slot a DMA word loses at most one slot to it, and both waits are bounded without ageing.
      - testbench run workload (aligned stream checked for a stall), testbench run access (DMA wait bound)
+
+Found in layout
+---------------
+
+The top's first clock tree against the partition's timing views showed one fault in the load buffer's clock gating.
+Its fix changed which cycles the load data register and the landing entries are written in, and nothing at the
+ports while ``vec_ld_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - serious
+     - At the top's clock tree, with the partition's views taken after its own tree, the clock gates of the load data lanes and the landing entries missed their gating check by up to 3.88 ns at the slow corner. Their enables came from the partition's load response (``rsp_valid`` at 6.51 ns) through the landing queue's take decision and the lane select, about 25 levels, while a gate's clock arrives 1.1 ns ahead of the registers' mean and the gate needs 0.59 ns of setup.
+     - A lane that is not yet gathered loads in every cycle in which the output is free, and a landing entry takes every response at its write pointer. The enables then come from registers, ``ld_valid`` and ``vec_ld_ready``, and the take decision only sets the gathered bits and the pointers. Outputs are unchanged wherever ``vec_ld_valid`` is high, and latency is unchanged.
+     - all testbench runs, routed timing of the top

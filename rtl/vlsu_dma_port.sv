@@ -234,7 +234,14 @@ module vlsu_dma_port
 
   always_ff @(posedge out_clk) begin
     dma_rsp_rdata <= entry_data[head];
-    dma_rsp_fault <= entry_fault[head];
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dma_rsp_fault <= '0;
+    end else begin
+      dma_rsp_fault <= entry_fault[head];
+    end
   end
 
   assign idle = !beat_valid && (count == 4'd0) && !dma_rsp_valid;

@@ -95,13 +95,17 @@ module vlsu_load_buffer
     assign push = ld_valid[b] && !(empty && take[b]);
     assign pop = !empty && take[b];
 
+    // An entry takes every response at the write pointer, also one that
+    // passes straight to the head, because the slot is free then. The gate's
+    // enable so leaves out the take decision, which comes too late from the
+    // partition's response for a clock gate.
     for (genvar i = 0; i < LANDING_DEPTH; i++) begin : g_entry
       logic              entry_clk;
       logic [LAND_W-1:0] value;
 
       vlsu_clock_gate u_gate (
         .clk         (clk),
-        .enable      (push && (write_pointer == POINTER_W'(i))),
+        .enable      (ld_valid[b] && (write_pointer == POINTER_W'(i))),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -157,8 +161,11 @@ module vlsu_load_buffer
     assign source = {head_bank[l], head_half[l]};
     assign offered_lanes[l] = offered[head_bank[l]];
 
-    // lanes without an access read as zero, written when the load completes
-    assign lane_load = taken_lanes[l] || (head_complete && !head_expected[l]);
+    // A lane not yet gathered loads in every cycle that the output is free,
+    // so the gate's enable comes from flops and the ready pin alone and not
+    // from the partition's response. Its value counts only from the cycle
+    // that takes it, and lanes without an access load zero.
+    assign lane_load = out_free && !gathered[l];
 
     vlsu_clock_gate u_gate (
       .clk         (clk),
@@ -169,7 +176,14 @@ module vlsu_load_buffer
 
     always_ff @(posedge lane_clk) begin
       lane_data <= head_expected[l] ? half_data[source] : 32'b0;
-      lane_fault <= head_expected[l] && half_fault[source];
+    end
+
+    always_ff @(posedge lane_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_fault <= 1'b0;
+      end else begin
+        lane_fault <= head_expected[l] && half_fault[source];
+      end
     end
 
     assign vec_ld_data[32*l +: 32] = lane_data;

@@ -9,7 +9,7 @@ module xprop_tb;
   logic         trst_n = 1'b0;
   logic         ctl_clk_en = 1'b0;
   logic [7:0]   scan_out;
-  logic [12:0]  control;
+  logic [22:0]  control;
   integer       unknown = 0;
 
   always #4.34 clk = ~clk;
@@ -40,7 +40,7 @@ module xprop_tb;
     .vec_ld_valid   (control[2]),
     .vec_ld_ready   (1'b1),
     .vec_ld_data    (),
-    .vec_ld_fault   (),
+    .vec_ld_fault   (control[20:13]),
     .dma_req_valid  (1'b0),
     .dma_req_ready  (control[3]),
     .dma_req_write  (1'bx),
@@ -51,7 +51,7 @@ module xprop_tb;
     .dma_rsp_valid  (control[5]),
     .dma_rsp_ready  (1'b1),
     .dma_rsp_rdata  (),
-    .dma_rsp_fault  (),
+    .dma_rsp_fault  (control[22:21]),
     .axi_awvalid    (1'b0),
     .axi_awready    (control[6]),
     .axi_awaddr     ('x),
@@ -90,7 +90,7 @@ module xprop_tb;
     repeat (10) @(posedge clk);
     repeat (50) begin
       @(negedge clk);
-      for (int i = 0; i < 13; i++) begin
+      for (int i = 0; i < 23; i++) begin
         if (control[i] !== 1'b0 && control[i] !== 1'b1) begin
           unknown = unknown + 1;
           $display("XPROP unknown control output %0d at %0t", i, $time);
