@@ -195,7 +195,7 @@ Load buffer
 
 The load buffer returns loads in command order. Each of its eight order entries holds one load from E1 until the load is complete in the load data register, with the lanes that the load expects and the bank and half that each lane reads. A load moves to E1 only while an order entry is free. Each bank has a five-entry landing queue for its load responses. A bank answers in issue order, so a response waits in its bank's landing queue until its load is the head.
 
-The head load is gathered lane by lane in the ``vec_ld_data`` register, from the heads of the landing queues and from responses arriving in the same cycle, and ``vec_ld_valid`` rises when its last lane is in. At the handshake edge the register takes the next load in the same way, so loads leave back to back. Lanes that the load does not access (masked lanes) are written with data 0 and fault 0 at the edge at which the load completes.
+The head load is gathered lane by lane in the ``vec_ld_data`` register, from the heads of the landing queues and from responses arriving in the same cycle, and ``vec_ld_valid`` rises when its last lane is in. At the handshake edge the register takes the next load in the same way, so loads leave back to back. A lane that is not yet gathered is written in every cycle in which the output is free, and its value counts from the cycle in which its response is taken, so the lane's clock gate is enabled from registers and ``vec_ld_ready`` alone. Lanes that the load does not access (masked lanes) hold data 0 and fault 0. A landing entry likewise takes every response at its write pointer, also one that passes straight to the head. While ``vec_ld_valid`` is low, ``vec_ld_data`` and ``vec_ld_fault`` carry no meaning.
 
 A load lane is issued to a bank only while that bank's landing queue has a free entry. An entry is in use from the lane's issue until the cycle after its response is taken, which is five cycles when the data is taken at once, so five entries let a bank take a load lane in every cycle. While ``vec_ld_ready`` is low the landing queues fill, and a command can then wait at E1 until older load data is taken. Commands leave E1 in order, so a store behind such a load also waits, and its ``vec_st_done`` then depends on ``vec_ld_ready``. No data is lost and no deadlock arises inside the unit, because the head load's responses bypass the landing queues.
 
@@ -379,7 +379,7 @@ partition ports                          south edge, in the corridor east of ban
 
 Every macro has a 20 um keep-out, and a placement blockage leaves the channel between bank 0's macros to wires. Metal1 to Metal4 are blocked over the macros. The 90 um band between bank 1's macros holds bank 1's read registers and decoder.
 
-The pin corridor runs from 20 um east of bank 1's data macro to 20 um short of the east edge, which is 1,061.28 - 784.48 - 40 = 236.80 um. Its 476 ports are placed in order on the 0.48 um track pitch, alternately on Metal2 and Metal4, so neighbours on one layer are two tracks apart. Bank 1's request and response pins come first at the west end, then the clock, reset, BIST and scan pins, then bank 0's. Within each bank the request and response bits are grouped, with store and load data interleaved bit by bit, so the top's crossbar meets every byte lane in one place.
+The pin corridor runs from 20 um east of bank 1's data macro to 20 um short of the east edge, which is 1,061.28 - 784.48 - 40 = 236.80 um. Its 476 ports are spread evenly along it in order, each on the nearest 0.48 um track (0.50 um apart on average), alternately on Metal2 and Metal4, so neighbours on one layer are at least two tracks apart. Bank 1's request and response pins come first at the west end, then the clock, reset, BIST and scan pins, then bank 0's. Within each bank the request and response bits are grouped, with store and load data interleaved bit by bit, so the top's crossbar meets every byte lane in one place.
 
 Top
 ~~~
@@ -443,7 +443,7 @@ The budgets of ``ctl_clk_en`` and ``err_irq`` are set in the project's constrain
 Verification
 ------------
 
-The self-checking testbench drives the top from this specification and reaches single and double errors through the ECC_INJECT register. It has ten runs, and all ten pass in sign-off's testbench check (``signoff run --only bench``).
+The self-checking testbench drives the top from this specification and reaches single and double errors through the ECC_INJECT register. It has twelve runs (``ordering`` and ``reset_core`` also run with a second seed), and all twelve pass in sign-off's testbench check (``signoff run --only bench``). Four runs go on, after a full reset, with a second test named by ``+then``, because sign-off takes twelve runs at most.
 
 =================  ==========================================================================================
 run                cases
@@ -452,7 +452,7 @@ run                cases
                    beats streaming and the scrubber at interval 0, checked for a stall, and the activity
                    for power
 ``latency``        load-to-use of aligned, unaligned, masked, strided and indexed loads, alone and back to
-                   back
+                   back, then ``counters``
 ``access``         lane masks, strides and indexes, store lanes merged on one element, a load held with
                    ``vec_ld_ready`` low ahead of a store, random traffic, and unaligned and stride-2 streams
                    beside DMA and the scrubber with the wait bound checked
@@ -460,13 +460,22 @@ run                cases
                    reads, eight errors in one load, overlapping loads, masked lanes behind a faulting load,
                    scrub reads
 ``hazards``        the read-modify-write window, DMA reads under back-pressure over write-backs, stores
-                   between a corrected read and its write-back
+                   between a corrected read and its write-back, then ``dma_rmw``
 ``reset_core``     ``rst_n`` alone in mid-traffic, an access in the first cycle after it, read-back
 ``reset_control``  ``ctl_rst_n`` alone in mid-traffic with an AXI4-Lite read across it, the log and counters
                    after it
-``reset_tap``      ``trst_n`` during a TAP scan in mid-traffic, IDCODE in the first cycle after it
-``bist``           BIST started in mid-traffic, traffic after it, aborts by ``trst_n`` and by the TAP
+``reset_tap``      ``trst_n`` during a TAP scan in mid-traffic, IDCODE in the first cycle after it, then
+                   ``tap_states``
+``bist``           BIST started in mid-traffic, traffic after it, aborts by ``trst_n`` and by the TAP, then
+                   ``bist_abort``
 ``ordering``       order at the completion pulses between the two ports, random traffic on both
+``counters``       the uncorrectable-error counter held at 0xFFFF after 65,528 double errors, the
+                   log's overflow bit, ERR_CLEAR read as zero and written with and without byte strobe 0
+``dma_rmw``        DMA beats into a bank that partial stores keep busy with read-modify-writes
+``tap_states``     instruction and data scans through Pause-IR, Pause-DR and Exit2, Capture straight to
+                   Exit1, and a reset by five TMS ones from Pause-DR
+``bist_abort``     BIST held waiting for idle ports and aborted, and eleven aborts one cycle apart around
+                   the start of the march
 =================  ==========================================================================================
 
 =================================  ===========  ===============================  ===========
