@@ -9,7 +9,7 @@ PART_OPENROAD := openroad -exit -no_splash -no_init -threads 4
 # one before, so that a first top build needs no partition route.
 PART_ABSTRACT_DB ?= $(firstword $(wildcard $(PART_BUILD)/final.odb) $(PART_BUILD)/3_place.odb)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-gds part-views part-scan-sim part-abstract FORCE
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-eco part-gds part-views part-scan-sim part-abstract FORCE
 
 FORCE:
 
@@ -22,7 +22,7 @@ define part_inputs
 endef
 
 $(PART_BUILD)/synth.inputs: FORCE
-	$(call part_inputs,designs/vlsu_part.json $(PART_RTL) $(PART_FLOW)/config.mk $(PART_FLOW)/func.sdc)
+	$(call part_inputs,$(PART_RTL) $(PART_FLOW)/config.mk $(PART_FLOW)/func.sdc)
 
 $(PART_BUILD)/synth.v: $(PART_BUILD)/synth.inputs
 	rm -rf $(PART_ORFS)
@@ -80,11 +80,18 @@ $(PART_BUILD)/5_1_grt.odb: $(PART_BUILD)/grt.inputs
 part-grt: $(PART_BUILD)/5_1_grt.odb
 
 $(PART_BUILD)/route.inputs: $(PART_BUILD)/5_1_grt.odb FORCE
-	$(call part_inputs,$(PART_BUILD)/5_1_grt.odb $(PART_FLOW)/common.tcl $(PART_FLOW)/route.tcl $(PART_FLOW)/timing.tcl $(PART_SDC) scripts/clock_report.tcl)
+	$(call part_inputs,$(PART_BUILD)/5_1_grt.odb $(PART_FLOW)/common.tcl $(PART_FLOW)/route.tcl)
 
-# routed timing of every mode, one corner a session
-$(PART_BUILD)/final.odb: $(PART_BUILD)/route.inputs
+$(PART_BUILD)/5_route.odb: $(PART_BUILD)/route.inputs
 	$(PART_OPENROAD) $(PART_FLOW)/route.tcl 2>&1 | tee $(PART_BUILD)/5_route.log; exit $${PIPESTATUS[0]}
+
+$(PART_BUILD)/eco.inputs: $(PART_BUILD)/5_route.odb FORCE
+	$(call part_inputs,$(PART_BUILD)/5_route.odb $(PART_BUILD)/5_route.spef $(PART_FLOW)/common.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/timing.tcl $(PART_SDC) scripts/clock_report.tcl)
+
+# timing repair on the routed wires, then routed timing of every mode, one
+# corner a session
+$(PART_BUILD)/final.odb: $(PART_BUILD)/eco.inputs
+	$(PART_OPENROAD) $(PART_FLOW)/eco.tcl 2>&1 | tee $(PART_BUILD)/5_eco.log; exit $${PIPESTATUS[0]}
 	for mode in func shift mbist; do \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner DATABASE=$@ SPEF=$(PART_BUILD)/final.spef REPORT_DIR=$(PART_BUILD)/reports \
@@ -99,7 +106,9 @@ $(PART_BUILD)/final.odb: $(PART_BUILD)/route.inputs
 	  grep -v "^\[" $(PART_BUILD)/reports/clock_routed_$$corner.txt; \
 	done
 
-part-route: $(PART_BUILD)/final.odb
+part-route: $(PART_BUILD)/5_route.odb
+
+part-eco: $(PART_BUILD)/final.odb
 
 # The tech file names the LEFs by absolute path, so the DEF can be streamed
 # from any folder without losing its vias.
@@ -115,9 +124,9 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=vlsu_part -rd in_def=$(PART_BUILD)/final.def -rd in_files="$(PART_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(PART_BUILD)/final_stream.gds -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PART_BUILD)/6_gds.log; exit $${PIPESTATUS[0]}
-	mv $@.new $@
+	mv $(PART_BUILD)/final_stream.gds $@
 
 part-gds: $(PART_BUILD)/final.gds
 

@@ -19,18 +19,25 @@ TOP_ENV := TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) PART_VIEWS=$(abspath $(PA
 
 FORCE:
 
-# A stage reruns only when the checksum of its inputs changes.
+# A stage reruns only when the checksum of its inputs changes. The partition's views in the second argument
+# count by content and name alone, whichever folder holds them.
 define top_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(1) > $@.new
+	@$(if $(2),cd $(PART_VIEWS) && sha256sum $(2) >> $(abspath $@.new))
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+# Synthesis and the floorplan see the partition as a black box with its pins. Its timing views count from
+# placement on.
+PART_INTERFACE := vlsu_part.lef
+PART_TIMING := vlsu_part.lef vlsu_part_slow.lib vlsu_part_fast.lib vlsu_part_typ.lib
 
 top-views: $(TOP_VIEWS_TARGET)
 	@ls $(PART_VIEWS)/*.lef $(PART_VIEWS)/*slow*.lib $(PART_VIEWS)/*fast*.lib $(PART_VIEWS)/*typ*.lib >/dev/null
 
 $(TOP_BUILD)/synth.inputs: top-views FORCE
-	$(call top_inputs,design.json $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc $(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
+	$(call top_inputs,$(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc,$(PART_INTERFACE))
 
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 	rm -rf $(TOP_ORFS)
@@ -43,7 +50,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.inputs
 top-synth: $(TOP_BUILD)/synth.v
 
 $(TOP_BUILD)/floorplan.inputs: $(TOP_BUILD)/synth.v FORCE
-	$(call top_inputs,$(TOP_BUILD)/synth.v $(TOP_TCL) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC) $(wildcard $(PART_VIEWS)/*.lef $(PART_VIEWS)/*.lib))
+	$(call top_inputs,$(TOP_BUILD)/synth.v $(TOP_TCL) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl $(TOP_SDC),$(PART_INTERFACE))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/2_1_floorplan.log; exit $${PIPESTATUS[0]}
@@ -52,7 +59,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.inputs
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/place.inputs: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_TCL) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC))
+	$(call top_inputs,$(TOP_BUILD)/2_floorplan.odb $(TOP_TCL) $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_FLOW)/report.tcl $(TOP_SDC),$(PART_TIMING))
 
 # timing of every mode, one corner a session
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
@@ -70,7 +77,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/3_place.odb $(TOP_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/func.sdc)
+	$(call top_inputs,$(TOP_BUILD)/3_place.odb $(TOP_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/func.sdc,$(PART_TIMING))
 
 # skew and insertion of the top's registers, and the partitions' clock pins with their own latency
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
@@ -84,7 +91,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs
 top-cts: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/grt.inputs: $(TOP_BUILD)/4_cts.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/4_cts.odb $(TOP_TCL) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/func.sdc)
+	$(call top_inputs,$(TOP_BUILD)/4_cts.odb $(TOP_TCL) $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/func.sdc,$(PART_TIMING))
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.inputs
 	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl 2>&1 | tee $(TOP_BUILD)/5_1_grt.log; exit $${PIPESTATUS[0]}
@@ -92,7 +99,7 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.inputs
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/5_1_grt.odb $(TOP_TCL) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC))
+	$(call top_inputs,$(TOP_BUILD)/5_1_grt.odb $(TOP_TCL) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC),$(PART_TIMING))
 
 # routed timing of every mode, one corner a session, and the routed tree
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs

@@ -11,9 +11,11 @@ foreach master $sram_masters {
   read_liberty -corner $corner $sram_dir/lib/${master}_$sram_conditions.lib
 }
 
-# a routed partition brings its tree and its extracted parasitics
+# A routed partition brings its tree and its extracted parasitics. Views
+# of the partition after its clock tree (CLOCK_TREE set) let the top balance
+# its tree before the partition is routed.
 set timing_views 1
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SPEF)] || [info exists ::env(CLOCK_TREE)]} {
   set ::clock_tree_built 1
 }
 read_constraints func
@@ -24,8 +26,10 @@ if {[info exists ::env(SPEF)]} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name vlsu_part_$corner -cell_name vlsu_part $build_dir/views/vlsu_part_$corner.lib
+set views [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build_dir/views"}]
+file mkdir $views
+write_timing_model -library_name vlsu_part_$corner -cell_name vlsu_part $views/vlsu_part_$corner.lib
 
 if {$corner eq "slow"} {
-  write_abstract_lef $build_dir/views/vlsu_part.lef
+  write_abstract_lef $views/vlsu_part.lef
 }

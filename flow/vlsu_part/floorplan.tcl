@@ -167,24 +167,29 @@ if {[lsort $ordered_pins] ne [lsort $all_pins]} {
   error "pin order names [llength $ordered_pins] ports, the netlist has [llength $all_pins]"
 }
 
-# alternate Metal2 and Metal4 so that neighbours on one layer are two tracks apart
+# pins spread evenly over the corridor, alternating Metal2 and Metal4
 set corridor_x0 [expr {$core_x0 + $data_width + $halo}]
 set corridor_x1 [expr {$core_x1 - $halo}]
 set track 0.48
-set step [expr {floor(($corridor_x1 - $corridor_x0) / [llength $ordered_pins] / $track) * $track}]
+set step [expr {($corridor_x1 - $corridor_x0) / ([llength $ordered_pins] - 1)}]
 if {$step < $pin_pitch} {
   error "the corridor of [expr {$corridor_x1 - $corridor_x0}] um is too narrow for [llength $ordered_pins] pins"
 }
-set x [expr {ceil($corridor_x0 / $track) * $track}]
 set layers {Metal2 Metal4}
 set index 0
+set last_x 0.0
 suppress_message PPL 70
 foreach pin $ordered_pins {
+  set x [expr {ceil(($corridor_x0 + $index * $step) / $track) * $track}]
+  if {$x <= $last_x} {
+    set x [expr {$last_x + $track}]
+  }
   place_pin -pin_name $pin -layer [lindex $layers [expr {$index % 2}]] \
     -location [list $x 0] -pin_size {0.3 0.6} -force_to_die_boundary -placed_status
-  set x [expr {$x + $step}]
+  set last_x $x
   incr index
 }
+puts [format "pins: %d at %.2f um on average from %.2f to %.2f um" [llength $ordered_pins] $step $corridor_x0 $last_x]
 
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 

@@ -60,7 +60,11 @@ execute_dft_plan
 
 # electrical repair
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+# Bank 0's input registers lie up to 1 mm from their pins, so each input
+# gets a buffer strong enough to drive that wire. Behind single-strength
+# buffers the wires reached 300 fF and the inputs missed their budget.
+buffer_ports -inputs -buffer_cell sg13g2_buf_4
+buffer_ports -outputs
 repair_design
 
 # detailed placement

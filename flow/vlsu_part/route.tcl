@@ -39,18 +39,15 @@ if {![design_is_routed]} {
 }
 report_design_area
 
-# The database and the DEF are written before extraction, which drops the
-# router's patches.
+# The database is written before extraction, which drops the router's
+# patches.
 write_db $build_dir/5_route.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
 
-# routed timing
+# routed parasitics for the repair that follows
 source $platform_dir/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/5_route.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
