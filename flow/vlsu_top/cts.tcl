@@ -11,7 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # partitions off the tree
 # The builder reads the partitions' insertion from their views and gives them a macro tree of its own, but its
-# balancing against the clock gates' subtrees then delayed every register by about 8 ns here. The partitions'
+# balancing against the clock gates' subtrees then left the registers 11 ns from the clock pin. The partitions'
 # clock pins are therefore taken off the net while the tree is built, and get a trunk of their own below.
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -143,9 +143,9 @@ estimate_parasitics -placement
 
 # partition balance
 # A partition's registers see its clock pin's arrival plus the view's own insertion, taken midway between its
-# earliest and latest registers. Delay cells go ahead of
-# each tap until that sum lies within half a delay cell of the top registers' mean arrival at the slow corner.
-# Where a partition is later than the registers, they go ahead of the tree's root instead.
+# earliest and latest registers. Delay cells go ahead of each tap until that sum lies within half a delay cell
+# of the top registers' mean arrival at the slow corner. Where a partition is later than the registers, they go
+# ahead of the tree's root instead.
 set internal [view_clock_latency [glob $part_views/*slow*.lib]]
 set_propagated_clock [all_clocks]
 proc register_mean {} {
@@ -208,6 +208,7 @@ set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 # timing repair at slow and fast
 estimate_parasitics -placement
 repair_design
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement

@@ -82,13 +82,27 @@ while {[llength $pending]} {
 puts "clock trunks with the double rule: $trunks"
 
 # routing resources
-# Metal2 keeps the largest reserve for the cells' pins, but only 0.3, because each partition brings 238 nets down
-# on Metal2 within 230 um of its south edge. With 0.65 that corridor overflowed.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.3
+# Metal2 carries the cells' pins, so it keeps the largest reserve. Under each partition's pin row it keeps
+# almost none, because 238 nets come down on Metal2 within 230 um there. With 0.3 everywhere, detailed routing
+# met 45,000 violations after its first pass, most of them Metal2 shorts.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
+set dbu [$block getDbUnitsPerMicron]
+foreach part [$block getInsts] {
+  if {![[$part getMaster] isBlock]} continue
+  set xs {}
+  foreach iterm [$part getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    lappend xs [lindex [$iterm getAvgXY] 1]
+  }
+  set xs [lsort -integer $xs]
+  set corridor [list [expr {[lindex $xs 0] / double($dbu) - 20}] [expr {$strip_top / double($dbu) - 60}] \
+    [expr {[lindex $xs end] / double($dbu) + 20}] [expr {[[$part getBBox] yMin] / double($dbu) + 10}]]
+  set_global_routing_region_adjustment $corridor -layer Metal2 -adjustment 0.1
+}
 
 # global route
 file mkdir $::env(TOP_BUILD)/reports
@@ -102,7 +116,9 @@ set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+# Setup repair here is slow and reads pessimistic, so it takes the worst tenth of the violating endpoints only.
+# A full pass sat at -1.07 ns for 30 minutes on a clock gate's enable from the partitions' load responses.
+repair_timing -setup -setup_margin 0.0 -repair_tns 10 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_route -start_incremental
 detailed_placement

@@ -24,7 +24,9 @@ repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 
 # global placement
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# The strip is a quarter full. At a density of 0.6 the placer packed the load buffer, DMA port and crossbar into
+# the middle of the strip, where global routing overflowed, so the cells are spread to 0.4.
+global_placement -timing_driven -density 0.4 -pad_left 1 -pad_right 1
 
 # scan chains
 source $::env(TOP_FLOW)/scan.tcl

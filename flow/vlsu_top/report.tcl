@@ -29,3 +29,4 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -8,12 +8,12 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # detailed route
+# on the layers that the floorplan set, Metal2 to TopMetal1
+set_thread_count 8
 detailed_route \
   -output_drc $reports/route_drc.rpt \
   -output_maze $reports/route_maze.log \
   -drc_report_iter_step 5 \
-  -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 \
   -verbose 1
 
 # antennas after routing
@@ -23,8 +23,6 @@ while {[check_antennas] && $rounds < 3} {
   repair_antennas sg13g2_antennanp
   detailed_route \
     -output_drc $reports/route_drc.rpt \
-    -bottom_routing_layer Metal2 \
-    -top_routing_layer TopMetal1 \
     -verbose 1
   incr rounds
 }
