@@ -9,7 +9,7 @@ PART_OPENROAD := openroad -exit -no_splash -no_init -threads 4
 # one before, so that a first top build needs no partition route.
 PART_ABSTRACT_DB ?= $(firstword $(wildcard $(PART_BUILD)/final.odb) $(PART_BUILD)/3_place.odb)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-eco part-gds part-views part-scan-sim part-abstract FORCE
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-finish part-gds part-views part-scan-sim part-abstract FORCE
 
 FORCE:
 
@@ -85,13 +85,14 @@ $(PART_BUILD)/route.inputs: $(PART_BUILD)/5_1_grt.odb FORCE
 $(PART_BUILD)/5_route.odb: $(PART_BUILD)/route.inputs
 	$(PART_OPENROAD) $(PART_FLOW)/route.tcl 2>&1 | tee $(PART_BUILD)/5_route.log; exit $${PIPESTATUS[0]}
 
-$(PART_BUILD)/eco.inputs: $(PART_BUILD)/5_route.odb FORCE
-	$(call part_inputs,$(PART_BUILD)/5_route.odb $(PART_BUILD)/5_route.spef $(PART_FLOW)/common.tcl $(PART_FLOW)/eco.tcl $(PART_FLOW)/timing.tcl $(PART_SDC) scripts/clock_report.tcl)
+$(PART_BUILD)/finish.inputs: $(PART_BUILD)/5_route.odb FORCE
+	$(call part_inputs,$(PART_BUILD)/5_route.odb $(PART_BUILD)/5_route.spef $(PART_FLOW)/common.tcl $(PART_FLOW)/finish.tcl $(PART_FLOW)/timing.tcl $(PART_SDC) scripts/clock_report.tcl)
 
-# timing repair on the routed wires, then routed timing of every mode, one
-# corner a session
-$(PART_BUILD)/final.odb: $(PART_BUILD)/eco.inputs
-	$(PART_OPENROAD) $(PART_FLOW)/eco.tcl 2>&1 | tee $(PART_BUILD)/5_eco.log; exit $${PIPESTATUS[0]}
+# the routed database as the final one, with its DEF, netlist and SPEF, then
+# routed timing of every mode, one corner a session
+$(PART_BUILD)/final.odb: $(PART_BUILD)/finish.inputs
+	$(PART_OPENROAD) $(PART_FLOW)/finish.tcl 2>&1 | tee $(PART_BUILD)/6_finish.log; exit $${PIPESTATUS[0]}
+	cp $(PART_BUILD)/5_route.spef $(PART_BUILD)/final.spef
 	for mode in func shift mbist; do \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner DATABASE=$@ SPEF=$(PART_BUILD)/final.spef REPORT_DIR=$(PART_BUILD)/reports \
@@ -108,7 +109,7 @@ $(PART_BUILD)/final.odb: $(PART_BUILD)/eco.inputs
 
 part-route: $(PART_BUILD)/5_route.odb
 
-part-eco: $(PART_BUILD)/final.odb
+part-finish: $(PART_BUILD)/final.odb
 
 # The tech file names the LEFs by absolute path, so the DEF can be streamed
 # from any folder without losing its vias.
