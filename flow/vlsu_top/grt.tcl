@@ -82,27 +82,15 @@ while {[llength $pending]} {
 puts "clock trunks with the double rule: $trunks"
 
 # routing resources
-# Metal2 carries the cells' pins, so it keeps the largest reserve. Under each partition's pin row it keeps
-# almost none, because 238 nets come down on Metal2 within 230 um there. With 0.3 everywhere, detailed routing
-# met 45,000 violations after its first pass, most of them Metal2 shorts.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Each partition brings 238 nets down on Metal2 within 237 um, about seven in each 7.2 um tile of 15 Metal2
+# tracks, so Metal2 keeps only 0.45 in reserve. A region adjustment of 0.1 under the pin rows, with 0.65
+# elsewhere, underflowed the capacity of some tiles (GRT-0114) and gave Metal2 65,000 tracks in them. With 0.3
+# on Metal2 and Metal3, the first detailed-route pass had 45,000 violations, most of them Metal2 shorts.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
-set dbu [$block getDbUnitsPerMicron]
-foreach part [$block getInsts] {
-  if {![[$part getMaster] isBlock]} continue
-  set xs {}
-  foreach iterm [$part getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    lappend xs [lindex [$iterm getAvgXY] 1]
-  }
-  set xs [lsort -integer $xs]
-  set corridor [list [expr {[lindex $xs 0] / double($dbu) - 20}] [expr {$strip_top / double($dbu) - 60}] \
-    [expr {[lindex $xs end] / double($dbu) + 20}] [expr {[[$part getBBox] yMin] / double($dbu) + 10}]]
-  set_global_routing_region_adjustment $corridor -layer Metal2 -adjustment 0.1
-}
 
 # global route
 file mkdir $::env(TOP_BUILD)/reports
