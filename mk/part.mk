@@ -115,7 +115,7 @@ part-finish: $(PART_BUILD)/final.odb
 # from any folder without losing its vias.
 PART_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-PART_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+PART_GDS_INPUTS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 
 # the macros' GDS holds empty bit-cell placeholders, which the merge may leave empty
@@ -124,7 +124,7 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
 	  --output $(PART_BUILD)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(abspath $(PART_BUILD)) \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
-	  klayout -zz -rd design_name=vlsu_part -rd in_def=$(PART_BUILD)/final.def -rd in_files="$(PART_GDS)" \
+	  klayout -zz -rd design_name=vlsu_part -rd in_def=$(PART_BUILD)/final.def -rd in_files="$(PART_GDS_INPUTS)" \
 	  -rd seal_file="" -rd out_file=$(PART_BUILD)/final_stream.gds -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PART_BUILD)/6_gds.log; exit $${PIPESTATUS[0]}
 	mv $(PART_BUILD)/final_stream.gds $@

@@ -136,9 +136,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=vlsu_top -rd in_def=$(TOP_BUILD)/final.def \
 	  -rd in_files="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(PART_GDS)" \
-	  -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/final_stream.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/6_gds.log; exit $${PIPESTATUS[0]}
-	mv $@.new $@
+	mv $(TOP_BUILD)/final_stream.gds $@
 
 top-gds: $(TOP_BUILD)/final.gds
 
