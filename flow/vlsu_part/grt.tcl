@@ -29,10 +29,13 @@ global_route -congestion_iterations 50 -congestion_report_file $build_dir/report
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports {scan_en test_mode}]
+# Routed, bank 1's response registers drove up to 452 fF against the 300 fF
+# limit, and one macro input missed hold by 2 ps, so design rules keep a
+# third in reserve here and hold keeps 0.08 ns.
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 30 -slew_margin 30
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
