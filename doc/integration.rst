@@ -87,6 +87,9 @@ After a complete test every scratchpad word holds the all-zero codeword.
 Views
 -----
 
-``make part-abstract`` writes the partition's abstract LEF and its Liberty views, one corner a session, into
-``build/vlsu_part/views``. The block's own hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built once
-both levels are routed, which the current flow does not reach yet.
+``make part-views`` routes the partition, streams its GDS (``build/vlsu_part/final.gds``) and writes its abstract LEF,
+its Liberty views (one corner a session, so that the fast view keeps the fast corner's delays), its netlist and its
+SPEF into ``build/vlsu_part/views``. The top's flow reads them from there. Views written before routing (from the
+placed or clock-tree database) serve only to start the top early, and the top's clock tree is balanced against the
+latency of the views it reads. The block's own hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) follow once
+the top is routed, which the flow does not reach yet.

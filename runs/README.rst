@@ -78,6 +78,36 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 1,448,635 um of wire, 38 antenna nets open
+   * - P5
+     - 9ed7760, registers pulled
+     - vlsu_part
+     - global route (trial)
+     - +0.482
+     - 0
+     -
+     - 225
+     -
+     - 303 port registers moved to the pins, corridor at 69 to 95%
+   * - P6
+     - 9ed7760
+     - vlsu_part
+     - GDS, sign-off
+     - -0.859
+     - -2.318
+     - -0.002
+     - 0
+     - 0
+     - core 1,061.28 x 1,323.00 um, 59.2%; SIGNOFF FAIL (slack, electrical)
+   * - T3
+     - c3e7e97, grt.tcl of 303c0ff
+     - vlsu_top
+     - global route
+     - -0.89
+     - -89.49
+     - +0.05
+     - 0
+     -
+     - 60,307 cells at synthesis, 2,728 clock tree cells
    * - B1
      - 8345487
      - testbench
@@ -104,4 +134,7 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `B1 and B2, aligned stream stall <b1-b2-stream-stall.rst>`_,
 `M1 to M3, mutants <m1-m3-mutants.rst>`_,
 `P3, partition clock tree and global route <p3-partition-clock-tree.rst>`_,
-`P4, partition detailed routing <p4-partition-detailed-route.rst>`_.
+`P4, partition detailed routing <p4-partition-detailed-route.rst>`_,
+`P5, partition port registers <p5-partition-port-registers.rst>`_,
+`P6, partition routed and signed off <p6-partition-signoff.rst>`_,
+`T3, top clock tree and global route <t3-top-clock-tree.rst>`_.

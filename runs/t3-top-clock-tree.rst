@@ -1,0 +1,82 @@
+T3: top clock tree and global route against the partition's views
+==================================================================
+
+T3 took ``vlsu_top`` from synthesis through global routing, first against views of the partition written after its
+clock tree (``CLOCK_TREE=1 VIEWS=build/vlsu_part/views_cts``), then, from the clock tree on, against the routed
+partition's views of P6. Those stages were run with the committed scripts by hand (``PART_VIEWS`` set to each folder),
+so the run is not one ``make`` invocation; ``make signoff`` repeats it in order from a clean checkout.
+
+Partition views
+---------------
+
+The placed partition's views put 0.776 ns of clock latency inside the block (slow corner), the post-tree views
+1.767 ns and the routed views 1.478 ns. Balanced against the placed views, the top would have clocked each partition
+about 0.7 ns late. Synthesis of the top gave the same netlist with the placed and the post-tree views (equal SHA-256),
+so the top's synthesis and floorplan stages now count only the partition's LEF as an input, and the later stages
+its Liberty views too.
+
+Clock gating found in the load buffer
+-------------------------------------
+
+With the post-tree views, the first tree missed setup by 3.88 ns on the gating checks of the load buffer's lane and
+landing-entry clock gates, whose enables came from ``rsp_valid`` of a partition through about 25 levels:
+
+::
+
+    3.142 ^ u_part3/clk (vlsu_part)
+    6.513 ^ u_part3/rsp_valid[0] (vlsu_part)
+    ...
+   15.286 ^ u_load_buffer.g_lane[6].u_gate.u_cell/GATE (sg13g2_slgcp_1)
+   11.404   data required time
+   -3.882   slack (VIOLATED)
+
+The RTL change of commit c3e7e97 (design review T1) enables those gates from registers and ``vec_ld_ready``. The same
+commit gives ``vec_ld_fault`` and ``dma_rsp_fault`` their reset, which a four-state simulation of the placed netlists
+had found unknown after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before c3e7e97, post-tree views
+     - c3e7e97, post-tree views
+     - c3e7e97, routed views
+   * - setup WNS after the tree's repair, slow (ns)
+     - -3.94 (repair stalled)
+     - -0.55
+     - -0.57
+   * - setup TNS (ns)
+     - -224.8
+     - -24.5
+     - -29.1
+   * - hold WNS, both corners (ns)
+     - +0.08
+     - +0.08
+     - +0.08
+   * - register skew, slow (ns)
+     - 0.683
+     - 0.552
+     - 0.545
+   * - partitions against the registers' mean, slow (ns)
+     - -0.07 to +0.24
+     - -0.26 to +0.07
+     - -0.15 to +0.25
+
+The tree has 2,728 cells (buffers, delay cells and clock gates). Placed timing with ideal clocks was +0.249 ns
+(func, slow) and +0.077 ns hold (fast).
+
+Global route
+------------
+
+A region adjustment of 0.1 on Metal2 under each partition's pin row, with 0.65 elsewhere, underflowed the capacity of
+some tiles (``GRT-0114 Underflow in reduce: cap, reducedCap: 0, 65524``) and reported Metal2 at -124% reduction,
+so the router saw 65,000 free tracks in those tiles. The run was stopped. With 0.45 on Metal2 and Metal3 and no
+region, global routing ended with no overflow after extra iterations (13 minutes, 9,535,960 um). 1,239 clock nets
+carry the trunk rule, and 2,906 antenna diodes stand beside the partitions' pins.
+
+Setup repair at global route then ran for 50 minutes on the worst tenth of 516 violating endpoints and ended at
+-0.793 ns on ``u_load_buffer.head_expected[2]``, the load buffer's completion path from the partitions' responses.
+After hold repair and the incremental route, the stage reported setup -0.89 ns (TNS -89.5 ns) and hold +0.05 ns, with
+global-route parasitics.
+
+Not run in this record: detailed routing, the GDS and sign-off of the top.

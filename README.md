@@ -15,41 +15,43 @@ below them.
 
 ## Status
 
-The RTL, the testbench and both levels through placement are in place, and CI holds them there. The partition's
-scan chains, clock tree and routing are built (runs P3 and P4, with no routing violation and its antenna repair still
-open). The top's clock tree and routing, the GDS of both levels and the full sign-off are not done yet, so nothing is
-signed off.
+Nothing is signed off yet. The partition is routed, streamed to GDS and through the full sign-off (run P6, SIGNOFF
+FAIL): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, while output setup
+and the capacitance and slew limits fail on bank 1's response registers. The top is placed and has its clock tree
+against the routed partition's views. The failures and the open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained unit-stride throughput | 8 elements per cycle | 8 | B2, c54ede0 |
-| load-to-use without a bank conflict | at most 7 cycles | 7 | B2, c54ede0 |
-| memory BIST, 16 macros in parallel | within 50,000 cycles | 10,281 (RTL) | B2, c54ede0 |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | M1, ab36d91 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | M3, ab36d91 |
-| partition cells | 16,000 planned | 13,381 (`QUEUE_DEPTH` 12) | P2, 3fa6e09 |
-| top cells | 15,000 planned | 27,255 logic cells | T2, 3fa6e09 |
-| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 1.247:1 | P2, 3fa6e09 |
-| top aspect | about 2:1 | 2.000:1 (4,414 x 2,208 um) | T2, 3fa6e09 |
+| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, c3e7e97 |
+| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, c3e7e97 |
+| memory BIST, 16 macros in parallel | within 50,000 cycles | 10,281 (RTL), 10,265 (placed netlists) | bench and `make mbist-sim`, c3e7e97 |
+| coverage, top | 90% of lines and branches | 100% and 99.8% | bench, c3e7e97 |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, c3e7e97 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P6, 9ed7760 |
+| partition cells | 16,000 planned | 13,377 at synthesis | P6, 9ed7760 |
+| top cells | 15,000 planned | 60,307 at synthesis | c3e7e97 |
+| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.2% routed, 1.247:1 | P6, 9ed7760 |
+| top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup, slow corner, placed | within 5% of 8.68 ns | +0.423 ns | P2, 3fa6e09 |
-| top setup, slow corner, placed | within 5% of 8.68 ns | +0.311 ns | T2, 3fa6e09 |
-| partition clock tree | fanout 8, double-width trunks | 1,722 cells, skew 0.204 ns | P3, e3fedae |
-| partition detailed routing | no violation | 0 violations, 38 antenna nets open | P4, e3fedae |
-| setup and hold with extracted parasitics | no violation | not run | |
-| static IR drop | 0.6% partition, 1.0% top | not run | |
-| supply electromigration | 60% of the LEF DC limit at 1.25x | not run | |
-| DRC and LVS | clean | not run | |
+| partition setup and hold, routed | no violation | setup -0.859 ns (4 outputs), hold -0.002 ns (1 macro pin) | P6, 9ed7760 |
+| partition slew and capacitance | kit limits | 15 slew and 4 capacitance misses | P6, 9ed7760 |
+| partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 2.04 ns, 815 trunk nets on the rule | P6, 9ed7760 |
+| partition DRC, LVS, antennas | clean | clean | P6, 9ed7760 |
+| partition static IR drop | 0.6% of the supply | 0.096% (1.15 mV at 28.4 mW) | P6, 9ed7760 |
+| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 20.8% | P6, 9ed7760 |
+| top routing, GDS and sign-off | clean | not reached | |
 
-Placed slack is measured with ideal clocks and placement parasitics. The top's cell count is 1.8 times the plan,
-mostly the load buffer's landing queues and lane selection and the crossbar's byte merge. The strip's power and the
-split of the IR budget between the levels were set for the planned count and are to be checked at the first full
-layout. The electromigration check of current that passes through the partitions' TopMetal1 straps needs one merged
-grid of the top and the four partitions, which is not built yet.
+The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
+and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
+landing queues and lane selection and the crossbar's byte merge, and the strip's power and the split of the IR budget
+between the levels were set for the planned count.
 
-CI (`.ci/run`) runs the lock, design, bench and mutant checks of both levels, the four-state check of the control
-outputs after reset with its self-test, the partition flow through placement, early sign-off of both levels, and the
-floorplan check with its self-test.
+CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks of both levels, the four-state check of the
+control outputs after reset with its self-test, the partition flow through placement, early sign-off of both levels,
+and the floorplan check with its self-test.
+
+The RTL is not frozen yet. Its last changes (commit c3e7e97) came from the top's clock tree and a four-state
+simulation of the netlist, and the top's routed timing still has to show whether it needs more.
 
 ## Tools
 
@@ -63,13 +65,24 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | --- | --- |
 | `make bench` | lock, design and testbench checks of the top |
 | `make part-place` | partition: synthesis, floorplan, power grid, placement, timing reports |
-| `make part-abstract` | partition views for the top (abstract LEF, Liberty per corner) |
+| `make part-views` | partition: clock tree, routing, GDS and the views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-place` | top: synthesis, floorplan, power grid, placement, timing reports, floorplan check |
+| `make top-gds` | top: clock tree, routing and GDS, merged with the partition's GDS |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
-| `make xprop` | four-state check of the control outputs after reset |
+| `make xprop` | four-state check of the control outputs after reset, on the RTL |
+| `make xprop-netlist` | the same on the hierarchical netlist |
+| `make part-scan-sim`, `make top-scan-sim` | scan shift through every chain of the netlists |
+| `make mbist-sim`, `make mbist-sim-fault` | memory BIST of all sixteen macros through the TAP, and a run with a faulty macro that must fail |
+| `make flat-timing` | setup and hold across both levels in one sta session a mode and corner |
+| `make em-check` | supply current density at 1.25 times the workload's power against 60% of the LEF's DC limit |
+| `make check-trunk-rule` | double-width clock trunks on the routed nets |
 | `make model` | the two Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
+
+Each of the project's own checks has a target ending in `-selftest` (or `mbist-sim-fault`) that shows it failing on
+a bad input.
 
 Build results go to `build/`. Each stage reruns only when the content of its inputs changes.
 
@@ -84,4 +97,5 @@ Build results go to `build/`. Each stage reruns only when the content of its inp
 | `signoff/` | sign-off configurations and limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | run table, run records and layout pictures |
-| `scripts/` | the floorplan check |
+| `scripts/` | the project's own checks and simulations |
+| `tests/cases/` | inputs of the checks' self-tests |
