@@ -46,7 +46,7 @@ The plan was reviewed twice before design work, against the requirements only. E
      - serious
      - Scan shift passed through the reset synchronizers, so a shifted 0 cleared a whole domain in mid-shift.
      - In ``test_mode`` each reset synchronizer passes its raw reset pin.
-     - scan shift simulation through every chain on the final netlists
+     - scan shift simulation through every chain on the final netlists (run P6 for the partition's four chains)
    * - R8
      - serious
      - The pipeline gives a load-to-use of 7, not 6, so there is no spare stage. A queue left non-empty by a stall adds a cycle.
@@ -56,7 +56,7 @@ The plan was reviewed twice before design work, against the requirements only. E
      - serious
      - The BIST collar compared ``A_DOUT`` in the read cycle. ``A_DOUT`` comes 6.4 to 6.7 ns after the clock at the slow corner, and the XOR and 64-input OR tree need about 2.2 ns, so the ``mbist`` mode fails setup.
      - The collar compares the E4 data register one cycle later.
-     - ``mbist`` mode timing at the slow corner
+     - ``mbist`` mode timing at the slow corner (run P6, routed partition: +4.14 ns into the collars' fail registers)
    * - R10
      - minor
      - Bank 1's check macro faced bank 0's across a 60 um pocket with 216 pins, two register rows and hold buffers, and bank 1's check bits travelled 900 um to its data bits.

@@ -101,13 +101,13 @@ run reaches global and detailed routing.
    * - T3
      - c3e7e97, grt.tcl of 303c0ff
      - vlsu_top
-     - global route
+     - detailed route, antenna repair open; slack at global route
      - -0.89
      - -89.49
      - +0.05
      - 0
-     -
-     - 60,307 cells at synthesis, 2,728 clock tree cells
+     - 0
+     - 60,307 cells at synthesis, 2,728 clock tree cells, 7,894,510 um of wire
    * - B1
      - 8345487
      - testbench
@@ -137,4 +137,4 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P4, partition detailed routing <p4-partition-detailed-route.rst>`_,
 `P5, partition port registers <p5-partition-port-registers.rst>`_,
 `P6, partition routed and signed off <p6-partition-signoff.rst>`_,
-`T3, top clock tree and global route <t3-top-clock-tree.rst>`_.
+`T3, top clock tree and routing <t3-top-clock-tree.rst>`_.

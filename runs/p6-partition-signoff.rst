@@ -69,7 +69,9 @@ Sign-off
      - 1 endpoint, -0.0019 ns (``u_bank0/rsp_rdata[0]`` to the data macro's ``A_DIN[0]``)
      - hold margin 0.05 ns at global route, eaten by routing
 
-Every other check of the run passed or had nothing to judge (see the table in ``runs/README.rst`` and
+In ``mbist`` mode the collars' compare paths close with +4.14 ns at the slow corner (``e4_data`` to the data
+collar's fail register, extracted parasitics, one corner in an sta session). Every other check of the run passed or
+had nothing to judge (see the table in ``runs/README.rst`` and
 ``signoff/pending``). Global-route repair estimated these nets below 300 fF; routed, they grew by half. A design-rule
 repair at global route with a capacitance and slew margin is the next change, and it needs the flow from global
 routing on.

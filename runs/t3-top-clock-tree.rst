@@ -1,5 +1,5 @@
-T3: top clock tree and global route against the partition's views
-==================================================================
+T3: top clock tree and routing against the partition's views
+=============================================================
 
 T3 took ``vlsu_top`` from synthesis through global routing, first against views of the partition written after its
 clock tree (``CLOCK_TREE=1 VIEWS=build/vlsu_part/views_cts``), then, from the clock tree on, against the routed
@@ -79,4 +79,20 @@ Setup repair at global route then ran for 50 minutes on the worst tenth of 516 v
 After hold repair and the incremental route, the stage reported setup -0.89 ns (TNS -89.5 ns) and hold +0.05 ns, with
 global-route parasitics.
 
-Not run in this record: detailed routing, the GDS and sign-off of the top.
+Detailed route
+--------------
+
+Detailed routing started from 35,319 violations, mostly shorts in the first pass, and reached none after 23
+iterations (about 60 minutes on eight threads, beside the partition's own route). Its last stubborn violations were
+signal vias on Metal2 and Metal3 that touched the power grid. Routed wire is 7,894,510 um (Metal2 1,393,839,
+Metal3 2,415,601, Metal4 1,140,777, Metal5 2,934,652, TopMetal1 9,639). 55 nets then broke the antenna rule, and
+their repair with a further detailed route was running when this record was written.
+
+::
+
+    [INFO DRT-0195] Start 22nd stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 7894510 um.
+    [INFO ANT-0002] Found 55 net violations.
+
+Not in this record: the top's final database, its GDS and its sign-off.

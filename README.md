@@ -17,8 +17,9 @@ below them.
 
 Nothing is signed off yet. The partition is routed, streamed to GDS and through the full sign-off (run P6, SIGNOFF
 FAIL): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, while output setup
-and the capacitance and slew limits fail on bank 1's response registers. The top is placed and has its clock tree
-against the routed partition's views. The failures and the open items stand in `signoff/pending` with their figures.
+and the capacitance and slew limits fail on bank 1's response registers. The top has its clock tree against the
+routed partition's views and is routed with no violation (run T3), but its antenna repair, GDS and sign-off had not
+finished at the last record. The failures and the open items stand in `signoff/pending` with their figures.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -39,7 +40,10 @@ against the routed partition's views. The failures and the open items stand in `
 | partition DRC, LVS, antennas | clean | clean | P6, 9ed7760 |
 | partition static IR drop | 0.6% of the supply | 0.096% (1.15 mV at 28.4 mW) | P6, 9ed7760 |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 20.8% | P6, 9ed7760 |
-| top routing, GDS and sign-off | clean | not reached | |
+| top setup and hold, global route | no violation | setup -0.89 ns (TNS -89.5 ns), hold +0.05 ns | T3, c3e7e97 |
+| top detailed routing | no violation | 0 violations after 23 iterations, 7,894,510 um | T3, c3e7e97 |
+| top GDS and sign-off | clean | not reached | |
+| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass (top at global route, routed partition) | `make mbist-sim`, c3e7e97 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
 and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
