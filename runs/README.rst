@@ -98,6 +98,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - core 1,061.28 x 1,323.00 um, 59.2%; SIGNOFF FAIL (slack, electrical)
+   * - P7
+     - 61de787
+     - vlsu_part
+     - GDS, sign-off
+     - -0.358
+     - -0.554
+     - +0.020
+     - 0
+     - 0
+     - 59.4%; SIGNOFF OPEN (slack, electrical pending)
    * - T3
      - c3e7e97, grt.tcl of 303c0ff
      - vlsu_top
@@ -137,4 +147,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P4, partition detailed routing <p4-partition-detailed-route.rst>`_,
 `P5, partition port registers <p5-partition-port-registers.rst>`_,
 `P6, partition routed and signed off <p6-partition-signoff.rst>`_,
+`P7, partition with design-rule margins <p7-partition-margins.rst>`_,
 `T3, top clock tree and routing <t3-top-clock-tree.rst>`_.

@@ -85,8 +85,52 @@ Detailed route
 Detailed routing started from 35,319 violations, mostly shorts in the first pass, and reached none after 23
 iterations (about 60 minutes on eight threads, beside the partition's own route). Its last stubborn violations were
 signal vias on Metal2 and Metal3 that touched the power grid. Routed wire is 7,894,510 um (Metal2 1,393,839,
-Metal3 2,415,601, Metal4 1,140,777, Metal5 2,934,652, TopMetal1 9,639). 55 nets then broke the antenna rule, and
-their repair with a further detailed route was running when this record was written.
+Metal3 2,415,601, Metal4 1,140,777, Metal5 2,934,652, TopMetal1 9,639). 55 nets then broke the antenna rule. Three repair rounds,
+each with a further detailed route, left one net (``ANT-0002 Found 1 net violations``) and no routing violation.
+The GDS was streamed with the partition's GDS of run P7 merged (113 MB).
+
+Routed timing
+-------------
+
+With the top's extracted SPEF and the routed partition's views (P7), one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup slow (ns)
+     - TNS slow (ns)
+     - hold fast (ns)
+   * - func
+     - -2.002
+     - -284.6
+     - -0.005
+   * - mbist
+     - -2.002
+     - -284.6
+     - -0.005
+   * - shift
+     - +3.606
+     - 0
+     - -0.005
+
+The worst paths run from a partition's ``rsp_valid`` to the load buffer's head and lane-select registers:
+
+::
+
+    2.277 ^ u_part2/clk (vlsu_part)
+    5.923 ^ u_part2/rsp_valid[0] (vlsu_part)
+   13.16    data arrival at u_load_buffer.head_expected[2]$_DFFE_PN0P_/D
+   11.16    data required (its clock at 3.086 ns)
+   -2.002   slack (VIOLATED)
+
+Two causes add up. Routed, the top's registers are clocked 3.50 ns after the clock pin on average, against 4.12 ns
+estimated at the tree, while each partition's clock pin plus the 1.687 ns inside its routed view (1.478 ns in the
+views the tree was balanced to) lands 0.46 to 0.76 ns after that mean, so about 0.9 ns is lost on this path. The
+remaining 1.1 ns is logic: from the partition's pin to the head register the path takes about 7.2 ns, against the
+6.1 ns that the port budget leaves the top. The clock part can be recovered by balancing the partitions' taps
+again on the routed database; the logic part needs a change in the load buffer's completion path, so the RTL is not
+frozen.
 
 ::
 
@@ -95,4 +139,3 @@ their repair with a further detailed route was running when this record was writ
     Total wire length = 7894510 um.
     [INFO ANT-0002] Found 55 net violations.
 
-Not in this record: the top's final database, its GDS and its sign-off.
