@@ -15,11 +15,11 @@ below them.
 
 ## Status
 
-Nothing is signed off yet. The partition is routed, streamed to GDS and through the full sign-off (run P6, SIGNOFF
-FAIL): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, while output setup
-and the capacitance and slew limits fail on bank 1's response registers. The top has its clock tree against the
-routed partition's views and is routed with no violation (run T3), but its antenna repair, GDS and sign-off had not
-finished at the last record. The failures and the open items stand in `signoff/pending` with their figures.
+Nothing is signed off yet. The partition is routed, streamed to GDS and through the full sign-off (run P7, SIGNOFF
+OPEN): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, and output setup on
+two ports and the capacitance limit on two pins fail, all on bank 1's response registers, as `signoff/pending` lists.
+The top is routed and streamed (run T3), with setup missing by 2.0 ns on the partitions' responses into the load
+buffer; its sign-off run was started on that database. The RTL is not frozen.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -28,21 +28,22 @@ finished at the last record. The failures and the open items stand in `signoff/p
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,281 (RTL), 10,265 (placed netlists) | bench and `make mbist-sim`, c3e7e97 |
 | coverage, top | 90% of lines and branches | 100% and 99.8% | bench, c3e7e97 |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, c3e7e97 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P6, 9ed7760 |
-| partition cells | 16,000 planned | 13,377 at synthesis | P6, 9ed7760 |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P7, 61de787 |
+| partition cells | 16,000 planned | 13,377 at synthesis, 21,934 placed | P7, 61de787 |
 | top cells | 15,000 planned | 60,307 at synthesis | c3e7e97 |
-| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.2% routed, 1.247:1 | P6, 9ed7760 |
+| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.4% routed, 1.247:1 | P7, 61de787 |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup and hold, routed | no violation | setup -0.859 ns (4 outputs), hold -0.002 ns (1 macro pin) | P6, 9ed7760 |
-| partition slew and capacitance | kit limits | 15 slew and 4 capacitance misses | P6, 9ed7760 |
-| partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 2.04 ns, 815 trunk nets on the rule | P6, 9ed7760 |
-| partition DRC, LVS, antennas | clean | clean | P6, 9ed7760 |
-| partition static IR drop | 0.6% of the supply | 0.096% (1.15 mV at 28.4 mW) | P6, 9ed7760 |
-| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 20.8% | P6, 9ed7760 |
+| partition setup and hold, routed | no violation | setup -0.358 ns (2 outputs), hold +0.020 ns | P7, 61de787 |
+| partition slew and capacitance | kit limits | slew met, 2 pins over 300 fF (worst 360 fF) | P7, 61de787 |
+| partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 2.05 ns, 814 of 815 trunk nets on the rule | P7, 61de787 |
+| partition DRC, LVS, antennas | clean | clean | P7, 61de787 |
+| partition static IR drop | 0.6% of the supply | 0.075% at 28.5 mW | P7, 61de787 |
+| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 23.8% | P7, 61de787 |
 | top setup and hold, global route | no violation | setup -0.89 ns (TNS -89.5 ns), hold +0.05 ns | T3, c3e7e97 |
-| top detailed routing | no violation | 0 violations after 23 iterations, 7,894,510 um | T3, c3e7e97 |
-| top GDS and sign-off | clean | not reached | |
+| top detailed routing | no violation | 0 violations, 1 antenna net | T3, c3e7e97 |
+| top setup and hold, routed | no violation | setup -2.002 ns (TNS -284.6 ns), hold -0.005 ns | T3, c3e7e97 |
+| top sign-off | SIGNOFF PASS | running at the last record | |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass (top at global route, routed partition) | `make mbist-sim`, c3e7e97 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
@@ -54,8 +55,8 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks of both 
 control outputs after reset with its self-test, the partition flow through placement, early sign-off of both levels,
 and the floorplan check with its self-test.
 
-The RTL is not frozen yet. Its last changes (commit c3e7e97) came from the top's clock tree and a four-state
-simulation of the netlist, and the top's routed timing still has to show whether it needs more.
+The RTL is not frozen. Its last changes (commit c3e7e97) came from the top's clock tree and a four-state simulation
+of the netlist, and the top's routed timing (T3) calls for one more in the load buffer's completion path.
 
 ## Tools
 
