@@ -139,3 +139,43 @@ frozen.
     Total wire length = 7894510 um.
     [INFO ANT-0002] Found 55 net violations.
 
+
+Sign-off
+--------
+
+``signoff run signoff/vlsu_top.toml --record`` was started on the routed top with the partition's views and GDS of
+P7. At the last record, these had finished (the rest, among them DRC and LVS of the merged GDS, was still running):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - items
+   * - timing
+     - slack
+     - setup -2.359 ns on 881 of 16,840 endpoints (func and mbist, slow), hold -0.013 ns on 2 endpoints (fast)
+   * - design rules
+     - electrical
+     - 274 slew and 127 capacitance misses at the slow corner (worst 3.814 ns and 788.3 fF)
+   * - layout
+     - antenna
+     - one net at a ratio of 233.66 against 200
+   * - views
+     - macros
+     - the partition's LEF differs on its Metal2 to Metal5 obstructions from the one the top was routed with
+   * - configuration
+     - structure, crossings
+     - 2 constant outputs and 31 unread inputs without an [[allow]] entry; 22 clk-to-tck crossings without a
+       [[crossing]] entry
+   * - equivalence
+     - equiv, rtl
+     - the partitions' 16 scan_in pins, stitched in the layout and tied in the synthesized netlist; 34 registers of
+       the error counters undecided
+   * - simulation
+     - gatesim
+     - every run of the synthesized netlist stops on the SRAM wrapper's ``bist_switch_before`` assertion at the first
+       clock edge when registers power up as ones
+
+Passed: lock, design, size, bench, placement, grid, coverage, parasitics, corners, power, exceptions, clocks, constrained,
+sdc, mutants, IR drop (5 supply points a rail on TopMetal2) and routing. Each failure stands in ``signoff/pending``.
