@@ -144,7 +144,7 @@ Sign-off
 --------
 
 ``signoff run signoff/vlsu_top.toml --record`` was started on the routed top with the partition's views and GDS of
-P7. At the last record, these had finished (the rest, among them DRC and LVS of the merged GDS, was still running):
+P7. At the last record, these had finished (DRC of the merged GDS was still running):
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,10 @@ P7. At the last record, these had finished (the rest, among them DRC and LVS of 
      - equiv, rtl
      - the partitions' 16 scan_in pins, stitched in the layout and tied in the synthesized netlist; 34 registers of
        the error counters undecided
+   * - layout versus schematic
+     - lvs
+     - 1,807 top wires touch the partitions' inner Metal2 at their edges, and 61 shorts; the top was routed against
+       the partition's abstract of the repaired P6 database and merged with P7's GDS
    * - simulation
      - gatesim
      - every run of the synthesized netlist stops on the SRAM wrapper's ``bist_switch_before`` assertion at the first

@@ -19,7 +19,7 @@ Nothing is signed off yet. The partition is routed, streamed to GDS and through 
 OPEN): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, and output setup on
 two ports and the capacitance limit on two pins fail, all on bank 1's response registers, as `signoff/pending` lists.
 The top is routed and streamed (run T3), with setup missing by 2.0 ns on the partitions' responses into the load
-buffer; its first sign-off run lists nine failing checks by class in run T3. The RTL is not frozen.
+buffer; its first sign-off run lists ten failing checks by class in run T3. The RTL is not frozen.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -43,7 +43,7 @@ buffer; its first sign-off run lists nine failing checks by class in run T3. The
 | top setup and hold, global route | no violation | setup -0.89 ns (TNS -89.5 ns), hold +0.05 ns | T3, c3e7e97 |
 | top detailed routing | no violation | 0 violations, 1 antenna net | T3, c3e7e97 |
 | top setup and hold, routed | no violation | setup -2.002 ns (TNS -284.6 ns), hold -0.005 ns | T3, c3e7e97 |
-| top sign-off | SIGNOFF PASS | slack, electrical, antenna, macros, structure, crossings, equiv, rtl and gatesim fail; 17 checks pass; DRC and LVS still running at the last record | T3, c3e7e97 |
+| top sign-off | SIGNOFF PASS | slack, electrical, antenna, macros, structure, crossings, equiv, rtl, gatesim and LVS fail; 17 checks pass; DRC still running at the last record | T3, c3e7e97 |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass (top at global route, routed partition) | `make mbist-sim`, c3e7e97 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
