@@ -114,6 +114,8 @@ module vlsu_bank
   logic [1:0]         found;
   logic [1:0]         covered;
   logic [63:0]        merged;
+  logic               writeback_clk;
+  logic [63:0]        writeback_data;
 
   logic               bist_macro_en [2];
   logic               bist_macro_men [2];
@@ -174,7 +176,7 @@ module vlsu_bank
     if (writeback_now) begin
       macro_addr = rsp_row;
       macro_half = e5_write;
-      macro_wdata = rsp_rdata;
+      macro_wdata = writeback_data;
       macro_flip = rsp_write ? merge_flip : '0;
     end else begin
       macro_addr = candidate_row;
@@ -359,6 +361,20 @@ module vlsu_bank
     rsp_rdata <= merged;
     rsp_row <= e4_row;
     rsp_tag <= e4_tag;
+  end
+
+  // The write-back takes its own copy of the response word, loaded only
+  // when E5 holds a read. A shared register drove both the output port and
+  // the macro's write path, and could be placed close to neither.
+  vlsu_clock_gate u_writeback_gate (
+    .clk         (clk),
+    .enable      (e4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always_ff @(posedge writeback_clk) begin
+    writeback_data <= merged;
   end
 
   assign idle = !req_valid && queue_empty && !e3_valid && !e4_valid && !rsp_valid;

@@ -60,6 +60,10 @@ module vlsu_load_buffer
   logic [LANES-1:0]                   stay_expected;
   logic [LANES-1:0][2:0]              stay_bank;
   logic [LANES-1:0]                   stay_half;
+  logic [BANKS-1:0][LANES-1:0]        head_need;
+  logic [BANKS-1:0][LANES-1:0]        after_need;
+  logic [BANKS-1:0][LANES-1:0]        stay_need;
+  logic [BANKS-1:0]                   bank_done;
 
   logic [BANKS-1:0]                   candidate_valid;
   logic [BANKS-1:0][2:0]              candidate_slot;
@@ -190,8 +194,19 @@ module vlsu_load_buffer
     assign vec_ld_fault[l] = lane_fault;
   end
 
+  // The head is complete when every bank has offered all of its lanes that
+  // are still missing. The lanes are sorted by bank from registers, so the
+  // partition's response passes through one compare and two AND levels
+  // rather than through each lane's bank select.
+  for (genvar b = 0; b < BANKS; b++) begin : g_done
+    logic [LANES-1:0] missing;
+
+    assign missing = head_need[b] & ~gathered;
+    assign bank_done[b] = (missing == '0) || (offer[b] && ((missing & ~candidate_lanes[b]) == '0));
+  end
+
   // out_free comes late from the load ready pin, so it gates the result last
-  assign head_ready = entry_valid[head] && (((gathered | offered_lanes) & head_expected) == head_expected);
+  assign head_ready = entry_valid[head] && (&bank_done);
   assign head_complete = head_ready && out_free;
   assign taken_lanes = out_free ? offered_lanes : '0;
 
@@ -275,19 +290,29 @@ module vlsu_load_buffer
     end
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_need
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign after_need[b][l] = after_expected[l] && (after_bank[l] == 3'(b));
+      assign stay_need[b][l] = stay_expected[l] && (stay_bank[l] == 3'(b));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_expected <= '0;
       head_bank <= '0;
       head_half <= '0;
+      head_need <= '0;
     end else if (head_complete) begin
       head_expected <= after_expected;
       head_bank <= after_bank;
       head_half <= after_half;
+      head_need <= after_need;
     end else begin
       head_expected <= stay_expected;
       head_bank <= stay_bank;
       head_half <= stay_half;
+      head_need <= stay_need;
     end
   end
 

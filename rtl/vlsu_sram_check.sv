@@ -40,18 +40,27 @@ module vlsu_sram_check (
   );
 
   logic quiet;
+  logic reset_seen = 1'b0;
 
   assign quiet = !men && !bist_men;
+
+  // Registers power up at random, so the rule is checked only once a reset
+  // has been seen at a clock edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // the datasheet forbids any access in the cycle before and the cycle
   // after a change of bist_en, and the change cycle is kept quiet as well
   bist_switch_before : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     bist_en == $past(bist_en) || quiet && $past(quiet)
   );
 
   bist_switch_after : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     $past(bist_en) == $past(bist_en, 2) || quiet
   );
 
