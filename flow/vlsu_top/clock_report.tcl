@@ -15,6 +15,7 @@ if {[info exists ::env(SPEF)]} {
 read_checked_sdc $::env(TOP_FLOW)/func.sdc
 if {![info exists ::env(SPEF)]} {
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
 }
 

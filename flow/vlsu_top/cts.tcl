@@ -148,6 +148,12 @@ estimate_parasitics -placement
 # ahead of the tree's root instead.
 set internal [view_clock_latency [glob $part_views/*slow*.lib]]
 set_propagated_clock [all_clocks]
+
+# Clock wires are estimated on Metal4 from here on. With the platform's clock wire, run T3's tree read its
+# registers 0.61 ns later than extracted after routing and the partitions 0.2 to 0.6 ns too early against them.
+# On Metal4 the same tree gave each partition's offset from the registers' mean within 0.07 ns of the extracted one.
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
 proc register_mean {} {
   set total 0.0
   set count 0

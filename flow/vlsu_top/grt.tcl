@@ -103,17 +103,19 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 estimate_parasitics -global_routing
-repair_design
+# Without a margin, run T3 was left with 274 slew and 127 capacitance misses once extracted, among them a
+# 0.18 pF wire on an o21ai_1 in the load buffer's completion path (2.1 ns of delay).
+repair_design -slew_margin 50 -cap_margin 50
 # Setup repair here is slow and reads pessimistic, so it takes the worst tenth of the violating endpoints only.
 # A full pass sat at -1.07 ns for 30 minutes on a clock gate's enable from the partitions' load responses.
 repair_timing -setup -setup_margin 0.0 -repair_tns 10 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_antennas
 
 # legality and supplies
