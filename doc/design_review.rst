@@ -168,7 +168,8 @@ Found in layout
 
 The top's first clock tree against the partition's timing views showed one fault in the load buffer's clock gating.
 Its fix changed which cycles the load data register and the landing entries are written in, and nothing at the
-ports while ``vec_ld_valid`` is high.
+ports while ``vec_ld_valid`` is high. The routed partition and the routed top then showed two paths that the
+placement could not close (T2 and T3). Their fixes change no port's behaviour in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,13 @@ ports while ``vec_ld_valid`` is high.
      - At the top's clock tree, with the partition's views taken after its own tree, the clock gates of the load data lanes and the landing entries missed their gating check by up to 3.88 ns at the slow corner. Their enables came from the partition's load response (``rsp_valid`` at 6.51 ns) through the landing queue's take decision and the lane select, about 25 levels, while a gate's clock arrives 1.1 ns ahead of the registers' mean and the gate needs 0.59 ns of setup.
      - A lane that is not yet gathered loads in every cycle in which the output is free, and a landing entry takes every response at its write pointer. The enables then come from registers, ``ld_valid`` and ``vec_ld_ready``, and the take decision only sets the gathered bits and the pointers. Outputs are unchanged wherever ``vec_ld_valid`` is high, and latency is unchanged.
      - all testbench runs, routed timing of the top
+   * - T2
+     - serious
+     - In the routed top (run T3) the path from a partition's ``rsp_valid`` to the load buffer's head registers took about 7.2 ns against the 6.1 ns that the port budget leaves, through the slot compare, each lane's bank select, the test over eight lanes and the head's next-state multiplexers. Setup failed by 2.0 ns at the slow corner.
+     - The head's lanes are held sorted by bank in registers (``head_need``), so completion is decided bank by bank. Vector requests reach a bank in command order, so the slot compare is left out of completion, and an assertion (``head_response_first``) checks that order in every run.
+     - all testbench runs, routed timing of the top
+   * - T3
+     - serious
+     - In the routed partition (runs P6 and P7) bank 1's ``rsp_rdata`` registers drove both their output port and the write-back multiplexer at the bank's macros, which lie on opposite sides of the bank. They failed output setup by up to 0.86 ns and drove up to 452 fF against 300.
+     - The write-back takes a copy of the E5 word in a register of its own, clock-gated by ``e4_valid``, so each register is placed near its load.
+     - all testbench runs, routed timing of the partition

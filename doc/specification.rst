@@ -105,14 +105,15 @@ E1    lane addresses, banks and rows registered                                 
 E2    request registered at the partition pins                                       partition
 E3    queue bypassed, address, controls and write data clocked into the macros       partition
 E4    macro data registered at the macro pins                                        partition
-E5    syndrome, correction and byte merge, result registered at the partition pins   partition
+E5    syndrome, correction and byte merge, result registered at the partition pins,  partition
+      with a second copy of the word for the write-back
 E6    result written into its bank's landing queue, or for the head load directly    top
       into the ``vec_ld_data`` register
 ====  =============================================================================  =========
 
 The command is accepted at the end of cycle 0. Edge E*n* ends cycle *n*, so the load data register is written at the end of cycle 6 and ``vec_ld_valid`` is high with the data in cycle 7. Load-to-use is therefore 7 cycles, which is the required bound. No stage can be added on the load path, and the two crossings of the die (E1 to E2 and E5 to E6) must each close in one cycle. A bank queue that an earlier stall has left non-empty counts as a bank conflict, because the request then waits behind it.
 
-The macro's clock-to-output at the slow corner is 6.4 to 6.7 ns in its Liberty model. Of the 8.68 ns cycle, the 0.25 ns setup uncertainty and 5% OCV on the macro path (0.34 ns) leave about 1.4 ns for the wire and the setup of the E4 register, so nothing but a wire may sit between ``A_DOUT`` and E4. Syndrome, correction and byte merge fit in the following cycle (E4 to E5).
+The macro's clock-to-output at the slow corner is 6.4 to 6.7 ns in its Liberty model. Of the 8.68 ns cycle, the 0.25 ns setup uncertainty and 5% OCV on the macro path (0.34 ns) leave about 1.4 ns for the wire and the setup of the E4 register, so nothing but a wire may sit between ``A_DOUT`` and E4. Syndrome, correction and byte merge fit in the following cycle (E4 to E5). The E5 result is registered twice, once for the ``rsp_rdata`` pins and once for the write-back at E6, so that each register can be placed near its own load.
 
 Unit-stride traffic sustains eight elements per cycle, so a 64-element vector takes eight cycles plus the load-to-use latency.
 
@@ -195,7 +196,7 @@ Load buffer
 
 The load buffer returns loads in command order. Each of its eight order entries holds one load from E1 until the load is complete in the load data register, with the lanes that the load expects and the bank and half that each lane reads. A load moves to E1 only while an order entry is free. Each bank has a five-entry landing queue for its load responses. A bank answers in issue order, so a response waits in its bank's landing queue until its load is the head.
 
-The head load is gathered lane by lane in the ``vec_ld_data`` register, from the heads of the landing queues and from responses arriving in the same cycle, and ``vec_ld_valid`` rises when its last lane is in. At the handshake edge the register takes the next load in the same way, so loads leave back to back. A lane that is not yet gathered is written in every cycle in which the output is free, and its value counts from the cycle in which its response is taken, so the lane's clock gate is enabled from registers and ``vec_ld_ready`` alone. Lanes that the load does not access (masked lanes) hold data 0 and fault 0. A landing entry likewise takes every response at its write pointer, also one that passes straight to the head. While ``vec_ld_valid`` is low, ``vec_ld_data`` and ``vec_ld_fault`` carry no meaning.
+The head load is gathered lane by lane in the ``vec_ld_data`` register, from the heads of the landing queues and from responses arriving in the same cycle, and ``vec_ld_valid`` rises when its last lane is in. At the handshake edge the register takes the next load in the same way, so loads leave back to back. The head's lanes are also held sorted by bank, and the head is complete once each bank has offered every lane that it still owes. Vector requests reach each bank in command order, so while the head still misses a lane of a bank, that bank's next load response is the head's, and completion needs no slot compare. An assertion checks this in every run. A lane that is not yet gathered is written in every cycle in which the output is free, and its value counts from the cycle in which its response is taken, so the lane's clock gate is enabled from registers and ``vec_ld_ready`` alone. Lanes that the load does not access (masked lanes) hold data 0 and fault 0. A landing entry likewise takes every response at its write pointer, also one that passes straight to the head. While ``vec_ld_valid`` is low, ``vec_ld_data`` and ``vec_ld_fault`` carry no meaning.
 
 A load lane is issued to a bank only while that bank's landing queue has a free entry. An entry is in use from the lane's issue until the cycle after its response is taken, which is five cycles when the data is taken at once, so five entries let a bank take a load lane in every cycle. While ``vec_ld_ready`` is low the landing queues fill, and a command can then wait at E1 until older load data is taken. Commands leave E1 in order, so a store behind such a load also waits, and its ``vec_st_done`` then depends on ``vec_ld_ready``. No data is lost and no deadlock arises inside the unit, because the head load's responses bypass the landing queues.
 

@@ -195,14 +195,21 @@ module vlsu_load_buffer
   end
 
   // The head is complete when every bank has offered all of its lanes that
-  // are still missing. The lanes are sorted by bank from registers, so the
-  // partition's response passes through one compare and two AND levels
-  // rather than through each lane's bank select.
+  // are still missing. The lanes are sorted by bank in registers, so the
+  // partition's response passes through two AND levels rather than through
+  // each lane's bank select. No slot compare is needed here. Vector requests
+  // reach a bank in command order, so while the head still misses a lane of
+  // a bank, that bank's next load response is the head's.
   for (genvar b = 0; b < BANKS; b++) begin : g_done
     logic [LANES-1:0] missing;
 
     assign missing = head_need[b] & ~gathered;
-    assign bank_done[b] = (missing == '0) || (offer[b] && ((missing & ~candidate_lanes[b]) == '0));
+    assign bank_done[b] = (missing == '0) || (candidate_valid[b] && ((missing & ~candidate_lanes[b]) == '0));
+
+    head_response_first : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      entry_valid[head] && candidate_valid[b] && (missing != '0) |-> candidate_slot[b] == head
+    );
   end
 
   // out_free comes late from the load ready pin, so it gates the result last
