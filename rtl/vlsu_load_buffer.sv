@@ -208,7 +208,7 @@ module vlsu_load_buffer
 
     head_response_first : assert property (
       @(posedge clk) disable iff (!rst_n)
-      entry_valid[head] && candidate_valid[b] && (missing != '0) |-> candidate_slot[b] == head
+      !(entry_valid[head] && candidate_valid[b] && (missing != '0)) || (candidate_slot[b] == head)
     );
   end
 
