@@ -92,6 +92,15 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_global_routing_layer_adjustment TopMetal1 0.15
 
+# design rules with margins
+# Without a margin, run T3 was left with 274 slew and 127 capacitance misses once extracted, among them a
+# 0.18 pF wire on an o21ai_1 in the load buffer's completion path (2.1 ns of delay). The margins are applied
+# on placement parasitics ahead of routing, because after global routing every repair reroutes its nets
+# incrementally, and 50% margins there had not finished one pass in 30 minutes.
+estimate_parasitics -placement
+repair_design -slew_margin 50 -cap_margin 50
+detailed_placement
+
 # global route
 file mkdir $::env(TOP_BUILD)/reports
 pin_access
@@ -103,9 +112,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 estimate_parasitics -global_routing
-# Without a margin, run T3 was left with 274 slew and 127 capacitance misses once extracted, among them a
-# 0.18 pF wire on an o21ai_1 in the load buffer's completion path (2.1 ns of delay).
-repair_design -slew_margin 50 -cap_margin 50
+repair_design
 # Setup repair here is slow and reads pessimistic, so it takes the worst tenth of the violating endpoints only.
 # A full pass sat at -1.07 ns for 30 minutes on a clock gate's enable from the partitions' load responses.
 repair_timing -setup -setup_margin 0.0 -repair_tns 10 -skip_last_gasp -verbose
