@@ -495,6 +495,16 @@ The DMA wait bound compares each beat beside an unaligned or stride-2 stream wit
 
 Two Murphi models check the replay and ordering rules, ``model/vlsu_messages.m`` for the messages between lanes, banks and the load buffer, and ``model/vlsu_bank_pipeline.m`` for one bank's pipeline, cycle by cycle. They are run by ``make model`` and are described, with what they leave out, in ``model/README.rst``.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6b6961e. Its last changes came from the first layout of both levels (design review T2
+and T3) and from a netlist simulation that starts registers at random (the SRAM wrappers' BIST rule is checked once
+a reset has been seen). At that commit the top's bench reaches 100% of lines and 99.8% of branches and catches 28 of
+30 mutants and 20 of 20 in control logic, and the partition's reaches 100% and 100% with 27 of 30 and 17 of 20.
+Coverage runs in CI. A later change of the RTL is made as an ECO: a patch under ``eco/`` that make applies to a copy,
+a script on the routed database, and a sign-off configuration of its own with a ``[frozen]`` table.
+
 Model results
 ~~~~~~~~~~~~~
 

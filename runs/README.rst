@@ -118,6 +118,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 60,307 cells at synthesis, 2,728 clock tree cells, 7,894,510 um of wire
+   * - P8
+     - 6b6961e, clean checkout
+     - vlsu_part
+     - GDS, sign-off
+     - +0.377
+     - 0
+     - -0.098
+     - 0
+     - 0
+     - core 1,061.28 x 1,338.12 um, 59.7%; SIGNOFF FAIL (hold on 4 macro inputs, a stale pending row)
    * - B1
      - 8345487
      - testbench
@@ -148,4 +158,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P5, partition port registers <p5-partition-port-registers.rst>`_,
 `P6, partition routed and signed off <p6-partition-signoff.rst>`_,
 `P7, partition with design-rule margins <p7-partition-margins.rst>`_,
-`T3, top clock tree and routing <t3-top-clock-tree.rst>`_.
+`T3, top clock tree and routing <t3-top-clock-tree.rst>`_,
+`P8, partition from a clean checkout <p8-partition-clean-build.rst>`_.

@@ -15,31 +15,31 @@ below them.
 
 ## Status
 
-Nothing is signed off yet. The partition is routed, streamed to GDS and through the full sign-off (run P7, SIGNOFF
-OPEN): 26 checks pass, among them DRC, LVS, routing, antennas, IR drop and gate-level simulation, and output setup on
-two ports and the capacitance limit on two pins fail, all on bank 1's response registers, as `signoff/pending` lists.
-The top is routed and streamed (run T3), with setup missing by 2.0 ns on the partitions' responses into the load
-buffer; its first sign-off run lists ten failing checks by class in run T3. The RTL is not frozen.
+Nothing is signed off yet. The RTL is frozen at commit 6b6961e. The partition was built from a clean checkout at
+that commit, routed, streamed and signed off (run P8): 26 checks pass, among them DRC, LVS, routing, antennas, IR
+drop, electrical rules and gate-level simulation, and hold misses by up to 0.098 ns on four macro data inputs, as
+`signoff/pending` lists. The top is being built again against that partition (run T4); its last complete run (T3)
+was routed against an older partition and RTL and is kept for reference.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, c3e7e97 |
-| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, c3e7e97 |
+| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, 6b6961e |
+| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, 6b6961e |
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,281 (RTL), 10,265 (placed netlists) | bench and `make mbist-sim`, c3e7e97 |
-| coverage, top | 90% of lines and branches | 100% and 99.8% | bench, c3e7e97 |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, c3e7e97 |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P7, 61de787 |
-| partition cells | 16,000 planned | 13,377 at synthesis, 21,934 placed | P7, 61de787 |
+| coverage, top | 90% of lines and branches | 100% and 99.8% | bench, 6b6961e |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, 6b6961e |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P8, 6b6961e |
+| partition cells | 16,000 planned | 13,543 at synthesis, 22,073 routed | P8, 6b6961e |
 | top cells | 15,000 planned | 60,307 at synthesis | c3e7e97 |
-| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.4% routed, 1.247:1 | P7, 61de787 |
+| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.7% routed, 1.261:1 | P8, 6b6961e |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup and hold, routed | no violation | setup -0.358 ns (2 outputs), hold +0.020 ns | P7, 61de787 |
-| partition slew and capacitance | kit limits | slew met, 2 pins over 300 fF (worst 360 fF) | P7, 61de787 |
-| partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 2.05 ns, 814 of 815 trunk nets on the rule | P7, 61de787 |
-| partition DRC, LVS, antennas | clean | clean | P7, 61de787 |
-| partition static IR drop | 0.6% of the supply | 0.075% at 28.5 mW | P7, 61de787 |
-| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 23.8% | P7, 61de787 |
+| partition setup and hold, routed | no violation | setup +0.377 ns, hold -0.098 ns (4 macro inputs) | P8, 6b6961e |
+| partition slew and capacitance | kit limits | met | P8, 6b6961e |
+| partition clock tree | fanout 8, double-width trunks | skew 0.262 ns, latency 1.96 ns, 862 of 862 trunk nets on the rule | P8, 6b6961e |
+| partition DRC, LVS, antennas | clean | clean | P8, 6b6961e |
+| partition static IR drop | 0.6% of the supply | 0.095% at 28.5 mW | P8, 6b6961e |
+| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 19.1% (Metal1 rail) | P8, 6b6961e |
 | top setup and hold, global route | no violation | setup -0.89 ns (TNS -89.5 ns), hold +0.05 ns | T3, c3e7e97 |
 | top detailed routing | no violation | 0 violations, 1 antenna net | T3, c3e7e97 |
 | top setup and hold, routed | no violation | setup -2.002 ns (TNS -284.6 ns), hold -0.005 ns | T3, c3e7e97 |
@@ -55,8 +55,9 @@ CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks of both 
 control outputs after reset with its self-test, the partition flow through placement, early sign-off of both levels,
 and the floorplan check with its self-test.
 
-The RTL is not frozen. Its last changes (commit c3e7e97) came from the top's clock tree and a four-state simulation
-of the netlist, and the top's routed timing (T3) calls for one more in the load buffer's completion path.
+The RTL is frozen at commit 6b6961e. Its last changes came from the first layout of both levels: the load buffer's
+completion path and the bank's write-back register (design review T2 and T3 in doc/design_review.rst). A later
+change of the RTL is an ECO, as doc/specification.rst describes.
 
 ## Tools
 
