@@ -112,12 +112,18 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 estimate_parasitics -global_routing
-repair_design
-# Setup repair here is slow and reads pessimistic, so it takes the worst tenth of the violating endpoints only.
-# A full pass sat at -1.07 ns for 30 minutes on a clock gate's enable from the partitions' load responses.
-repair_timing -setup -setup_margin 0.0 -repair_tns 10 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+report_worst_slack -max
+report_worst_slack -min
+
+# Repairs here use placement parasitics inside one incremental route. With global-route parasitics every
+# repaired net is routed again at once, and the router's search for congested neighbours then kept
+# repair_design in its first pass for over 25 minutes. Setup repair takes the worst tenth of the violating
+# endpoints only, as a full pass had sat on one clock gate's enable for 30 minutes.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.1 -repair_tns 10 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
 
