@@ -128,6 +128,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - core 1,061.28 x 1,338.12 um, 59.7%; SIGNOFF FAIL (hold on 4 macro inputs, a stale pending row)
+   * - T4
+     - 6b6961e, flow of 52dffea, clean checkout
+     - vlsu_top
+     - detailed route, antenna repair; slack at global route
+     - -6.08
+     - -126.9
+     - +0.01
+     - 0
+     - 0
+     - 61,393 cells at synthesis, 8,078,740 um of wire
    * - B1
      - 8345487
      - testbench
@@ -159,4 +169,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P6, partition routed and signed off <p6-partition-signoff.rst>`_,
 `P7, partition with design-rule margins <p7-partition-margins.rst>`_,
 `T3, top clock tree and routing <t3-top-clock-tree.rst>`_,
-`P8, partition from a clean checkout <p8-partition-clean-build.rst>`_.
+`P8, partition from a clean checkout <p8-partition-clean-build.rst>`_,
+`T4, top from a clean checkout <t4-top-clean-build.rst>`_.

@@ -1,0 +1,82 @@
+T4: top from a clean checkout against the P8 partition
+======================================================
+
+T4 built the top in the same clone as P8, after the partition's views were written, with ``make top-gds``. Its
+RTL is the frozen one of commit 6b6961e, with the load buffer's completion decided bank by bank (design review T2).
+Synthesis gave 61,393 cells. Placement with ideal clocks ended at +0.190 ns setup and +0.031 ns hold, and the
+floorplan check passed.
+
+Placement trial on P7's views
+-----------------------------
+
+Before the partition was rebuilt, the new RTL was placed once in the working build against P7's views. The path
+from a partition's ``rsp_valid`` to the load buffer's head registers then took 5.39 ns from the partition's pin
+with ideal clocks (+0.490 ns slack), against about 7.2 ns routed in T3 and the 6.1 ns that the port budget leaves.
+The tree of that trial ended at -0.05 ns setup against -0.57 ns in T3.
+
+Clock tree
+----------
+
+The partition balance now estimates clock wires on Metal4 (commit ab5c5b8). Read again that way, T3's tree had put
+each partition within 0.07 ns of its extracted offset from the registers' mean, against 0.2 to 0.6 ns with the
+platform's clock wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - T3
+     - T4
+   * - setup and TNS after the tree's repair (ns)
+     - -0.57 and -29.1
+     - -0.25 and -2.25
+   * - hold (ns)
+     - +0.08
+     - +0.08
+   * - register skew (ns)
+     - 0.545
+     - 0.547
+   * - partitions against the registers' mean (ns)
+     - -0.15 to +0.25
+     - -0.22 to +0.26
+
+Global route
+------------
+
+Design rules are now repaired with 50% margins on placement parasitics ahead of global routing (732 buffers on 644
+nets). A first attempt repaired them on global-route parasitics after routing and had not finished its first pass
+after 30 minutes: every repaired net was routed again at once, and the router's search for congested neighbours
+took the time (seen in a stack trace of the running process). The repairs after global routing therefore run on
+placement parasitics inside one incremental route (commit 52dffea).
+
+Global routing needed two rounds of 50 extra iterations and ended with no overflow (9,632,325 um, 24 minutes). To
+reach that, it took the double rule off one trunk net::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_dma_port.g_word\[0\].g_entry\[4\].u_gate.gated_clk_copy_1
+
+With global-route parasitics the stage reported setup -6.08 ns (TNS -126.9 ns) and hold +0.01 ns. On placement
+parasitics the same database reads -0.609 ns. Its worst path runs from the scrubber's ``req_word`` through a chain
+of 30 ``rebuffer`` cells (``sg13g2_buf_1``, 3.5 ns) to ``u_xbar_req.vec_st_done``. Setup repair at the clock tree
+had strung these in series and then given up on the path.
+
+Detailed route
+--------------
+
+Detailed routing on eight threads went from 39,488 violations after its first pass to none after 19 iterations
+(10,531, 9,332, 455, 72, then down to 0 through the guides and stubborn-tile passes), about 60 minutes, with
+8,078,740 um of wire. 66 nets then broke the antenna rule, and the repair rounds, each with a further detailed
+route, were running at the last record.
+
+Partition hold and trial fixes
+------------------------------
+
+Two fixes were tried in the working build and are not in the flow yet. A removal of rebuffer chains after the
+tree's setup repair took out 3 chains (74 cells) and left -0.19 ns (TNS -0.38 ns) at the tree, but the global route
+after it ended with two Metal2 overflows after 50 extra iterations::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A hold repair on the routed partition, with every other cell locked and only the touched nets routed again, fixed
+the four macro inputs, but its detailed route rewrote 857 of the 862 trunk wires, broke the ``clk`` root's stub at
+its port (``RCX-0114``, an empty ``*CONN`` for ``clk`` in the SPEF) and left new hold misses of up to 0.04 ns on
+other macro inputs. Both need another attempt before they become stages.

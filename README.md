@@ -10,7 +10,7 @@ registers in [doc/interface.rst](doc/interface.rst).
 
 ![placed top](runs/pictures/vlsu_top_place.png)
 
-The picture shows the top after placement (run T2): the four partitions along the north edge and the crossbar strip
+The picture shows the top after placement (run T4): the four partitions along the north edge and the crossbar strip
 below them.
 
 ## Status
@@ -30,7 +30,7 @@ was routed against an older partition and RTL and is kept for reference.
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, 6b6961e |
 | mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P8, 6b6961e |
 | partition cells | 16,000 planned | 13,543 at synthesis, 22,073 routed | P8, 6b6961e |
-| top cells | 15,000 planned | 60,307 at synthesis | c3e7e97 |
+| top cells | 15,000 planned | 61,393 at synthesis | T4, 6b6961e |
 | partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.7% routed, 1.261:1 | P8, 6b6961e |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
@@ -40,7 +40,8 @@ was routed against an older partition and RTL and is kept for reference.
 | partition DRC, LVS, antennas | clean | clean | P8, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.095% at 28.5 mW | P8, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 19.1% (Metal1 rail) | P8, 6b6961e |
-| top setup and hold, global route | no violation | setup -0.89 ns (TNS -89.5 ns), hold +0.05 ns | T3, c3e7e97 |
+| top setup and hold, clock tree | no violation | setup -0.25 ns (TNS -2.25 ns), hold +0.08 ns | T4, 6b6961e |
+| top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
 | top detailed routing | no violation | 0 violations, 1 antenna net | T3, c3e7e97 |
 | top setup and hold, routed | no violation | setup -2.002 ns (TNS -284.6 ns), hold -0.005 ns | T3, c3e7e97 |
 | top sign-off | SIGNOFF PASS | slack, electrical, antenna, macros, structure, crossings, equiv, rtl, gatesim and LVS fail; 17 checks pass; DRC still running at the last record | T3, c3e7e97 |
