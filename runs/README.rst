@@ -131,13 +131,13 @@ run reaches global and detailed routing.
    * - T4
      - 6b6961e, flow of 52dffea, clean checkout
      - vlsu_top
-     - detailed route, antenna repair; slack at global route
-     - -6.08
-     - -126.9
-     - +0.01
+     - GDS; routed slack from the flow's reports
+     - -1.737
+     - -49.5
+     - +0.011
      - 0
      - 0
-     - 61,393 cells at synthesis, 8,078,740 um of wire
+     - 61,393 cells at synthesis, 8,069,178 um of wire, 73% utilization
    * - B1
      - 8345487
      - testbench

@@ -64,8 +64,63 @@ Detailed route
 
 Detailed routing on eight threads went from 39,488 violations after its first pass to none after 19 iterations
 (10,531, 9,332, 455, 72, then down to 0 through the guides and stubborn-tile passes), about 60 minutes, with
-8,078,740 um of wire. 66 nets then broke the antenna rule, and the repair rounds, each with a further detailed
-route, were running at the last record.
+8,078,740 um of wire. 66 nets then broke the antenna rule. Two repair rounds, each with a further detailed route,
+left none (8,069,178 um), and the GDS was streamed with P8's GDS merged (116 MB).
+
+Routed timing
+-------------
+
+With the top's extracted SPEF and P8's views, one corner a session (the flow's own reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - T3 setup slow (ns)
+     - T3 TNS (ns)
+     - T3 hold fast (ns)
+     - T4 setup slow (ns)
+     - T4 TNS (ns)
+     - T4 hold fast (ns)
+   * - func
+     - -2.002
+     - -284.6
+     - -0.005
+     - -1.737
+     - -49.5
+     - +0.011
+   * - mbist
+     - -2.002
+     - -284.6
+     - -0.005
+     - -1.737
+     - -49.5
+     - +0.011
+   * - shift
+     - +3.606
+     - 0
+     - -0.005
+     - +3.729
+     - 0
+     - +0.011
+
+The clock balance held once routed. The partitions' registers now lie 0.15 ns before to 0.36 ns after the top
+registers' mean (0.46 to 0.76 ns after it in T3), and the top's register skew is 0.627 ns. The load buffer's
+completion path is no longer among the worst. The worst paths now run from the lane address registers through the
+request crossbar into a partition's ``req_wdata`` pins, and lose their time on long routed nets behind weak drivers:
+
+::
+
+     2    0.434    1.375    1.122    5.310 ^ u_lane_agen.e1_group[53]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)
+     1    0.136    0.713    1.173   10.657 v _060543_/X (sg13g2_mux4_1)
+     1    0.181    2.320    2.114   12.771 ^ _060549_/Y (sg13g2_a21oi_1)
+     2    0.038    0.739    1.100   13.872 v _060553_/Y (sg13g2_o21ai_1)
+    -1.737   slack (VIOLATED), at u_part2/req_wdata[64]
+
+These nets were repaired with 50% margins on placement parasitics ahead of global routing. The routes that global
+routing found around the congested Metal2 under the partitions' pin rows are much longer (-6.08 ns read with
+global-route parasitics), so the next run needs design-rule repair on the routed wires and more Metal2 room under
+the pin rows.
 
 Partition hold and trial fixes
 ------------------------------
@@ -75,6 +130,9 @@ tree's setup repair took out 3 chains (74 cells) and left -0.19 ns (TNS -0.38 ns
 after it ended with two Metal2 overflows after 50 extra iterations::
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+With 100 extra iterations it ended the same way. The top's global routing is at the edge of convergence on Metal2,
+where T4 itself needed a second round and a trunk net without its double rule.
 
 A hold repair on the routed partition, with every other cell locked and only the touched nets routed again, fixed
 the four macro inputs, but its detailed route rewrote 857 of the 862 trunk wires, broke the ``clk`` root's stub at

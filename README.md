@@ -18,8 +18,9 @@ below them.
 Nothing is signed off yet. The RTL is frozen at commit 6b6961e. The partition was built from a clean checkout at
 that commit, routed, streamed and signed off (run P8): 26 checks pass, among them DRC, LVS, routing, antennas, IR
 drop, electrical rules and gate-level simulation, and hold misses by up to 0.098 ns on four macro data inputs, as
-`signoff/pending` lists. The top is being built again against that partition (run T4); its last complete run (T3)
-was routed against an older partition and RTL and is kept for reference.
+`signoff/pending` lists. The top was built again against that partition from the same checkout (run T4), routed with no violation and
+streamed, with setup missing by 1.74 ns on long crossbar nets into the partitions. Its sign-off run was in progress at
+the last record, and T3's sign-off (an older partition and RTL) is kept for reference.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -42,8 +43,8 @@ was routed against an older partition and RTL and is kept for reference.
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 19.1% (Metal1 rail) | P8, 6b6961e |
 | top setup and hold, clock tree | no violation | setup -0.25 ns (TNS -2.25 ns), hold +0.08 ns | T4, 6b6961e |
 | top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
-| top detailed routing | no violation | 0 violations, 1 antenna net | T3, c3e7e97 |
-| top setup and hold, routed | no violation | setup -2.002 ns (TNS -284.6 ns), hold -0.005 ns | T3, c3e7e97 |
+| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,069,178 um | T4, 6b6961e |
+| top setup and hold, routed | no violation | setup -1.737 ns (TNS -49.5 ns), hold +0.011 ns (flow's reports) | T4, 6b6961e |
 | top sign-off | SIGNOFF PASS | slack, electrical, antenna, macros, structure, crossings, equiv, rtl, gatesim and LVS fail; 17 checks pass; DRC still running at the last record | T3, c3e7e97 |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass (top at global route, routed partition) | `make mbist-sim`, c3e7e97 |
 
