@@ -138,3 +138,72 @@ A hold repair on the routed partition, with every other cell locked and only the
 the four macro inputs, but its detailed route rewrote 857 of the 862 trunk wires, broke the ``clk`` root's stub at
 its port (``RCX-0114``, an empty ``*CONN`` for ``clk`` in the SPEF) and left new hold misses of up to 0.04 ns on
 other macro inputs. Both need another attempt before they become stages.
+
+Sign-off
+--------
+
+``signoff run signoff/vlsu_top.toml --record`` ran on the routed top with P8's views and GDS, in the same clone.
+Compared with T3, the checks that failed on the mismatch between the top and the partition's abstract (macros, LVS),
+on configuration (structure, crossings, equiv, rtl), on the SRAM wrappers' assertions (gatesim) and on the one
+antenna net now pass. Failures by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - check
+     - count
+     - worst
+   * - setup timing (func and mbist, slow)
+     - slack
+     - 551 of 16,973 endpoints
+     - -2.569 ns, ``u_lane_agen.e1_group[53]`` to ``u_part2/req_wdata[64]``
+   * - design rules (slow corner; fewer at typical and fast)
+     - electrical
+     - 28 slew, 8 capacitance
+     - 5.884 ns against 2.507 ns, 1,085 fF against 600 fF (``place30154/X``)
+   * - clock slew (typical corner)
+     - clocks
+     - 7 of 7,916 clock pins
+     - 163.0 ps against 150 ps
+
+Hold passes in every mode and corner. The capacitance misses sit on the buffer nets that ran several times their
+bounding box in global routing (``place31820``, ``place30154``), which is the same cause as the setup misses.
+
+::
+
+    FAIL  slack        61 of 63 items passed
+          fail setup/func/slow_1p08V_125C: -2.5686 ns (at least 0), u_lane_agen.e1_group[53]$_DFF_PN0_/Q to
+          u_part2/req_wdata[64]; 551 of 16973 endpoints miss, by 219.9 ns in all
+    FAIL  electrical   10 of 28 items passed
+          fail capacitance/func/slow_1p08V_125C: 8 pins over; worst place30154/X 1085 fF (at most 600)
+    PASS  lvs          10 of 10 items passed
+
+Own checks on the final netlists
+--------------------------------
+
+These ran in the same clone with the final netlists of both levels (the targets of ``make signoff-scripts``, started
+as three makes side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - memory BIST through the TAP (``make mbist-sim``)
+     - pass, all 16 macros in 10,265 cycles
+   * - faulty macro (``make mbist-sim-fault``)
+     - the BIST reports macro 11 (``u_part2`` bank 6, check macro), as it must
+   * - four-state control outputs after reset (``make xprop-netlist``)
+     - pass, 27 outputs known in 280 samples; the self-test finds the unknown ``vec_cmd_ready`` behind a cut reset
+   * - flat timing, both levels' netlists and SPEFs (``make flat-timing``)
+     - fail: setup -2.014 ns on 248 endpoints into the partitions and -1.127 ns out of them (func and mbist, slow);
+       hold -0.117 ns (slow) and -0.076 ns (fast) on the partition's macro data inputs; the self-test rejects every
+       broken copy
+   * - trunk rule (``make check-trunk-rule``)
+     - pass at both levels: 862 partition trunk nets, 1,363 top trunk nets (178,635 um on the rule). The check
+       finds trunks by their loads, so it also read the net that global routing had routed without the rule
+       (GRT-0273), which the detailed router drew on the rule
+   * - floorplan on the routed databases (``make check-floorplan-final``)
+     - pass at both levels; the top's scan-chain line reads "not stitched yet" on the final database, which the
+       check does not read correctly there (the scan simulation traces eight chains)

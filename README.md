@@ -19,8 +19,9 @@ Nothing is signed off yet. The RTL is frozen at commit 6b6961e. The partition wa
 that commit, routed, streamed and signed off (run P8): 26 checks pass, among them DRC, LVS, routing, antennas, IR
 drop, electrical rules and gate-level simulation, and hold misses by up to 0.098 ns on four macro data inputs, as
 `signoff/pending` lists. The top was built again against that partition from the same checkout (run T4), routed with no violation and
-streamed, with setup missing by 1.74 ns on long crossbar nets into the partitions. Its sign-off run was in progress at
-the last record, and T3's sign-off (an older partition and RTL) is kept for reference.
+streamed, with setup missing by 1.74 ns on long crossbar nets into the partitions. Its sign-off fails on setup, slew and
+capacitance on those nets and on clock slew at the typical corner, and passes LVS, gate-level simulation,
+equivalence and the rest, as `signoff/pending` lists. Flat timing across both levels fails for the same reasons.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -45,8 +46,8 @@ the last record, and T3's sign-off (an older partition and RTL) is kept for refe
 | top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
 | top detailed routing | no violation | 0 violations, 0 antenna nets, 8,069,178 um | T4, 6b6961e |
 | top setup and hold, routed | no violation | setup -1.737 ns (TNS -49.5 ns), hold +0.011 ns (flow's reports) | T4, 6b6961e |
-| top sign-off | SIGNOFF PASS | slack, electrical, antenna, macros, structure, crossings, equiv, rtl, gatesim and LVS fail; 17 checks pass; DRC still running at the last record | T3, c3e7e97 |
-| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass (top at global route, routed partition) | `make mbist-sim`, c3e7e97 |
+| top sign-off | SIGNOFF PASS | slack (setup -2.569 ns, 551 endpoints), electrical (28 slew, 8 capacitance) and clocks (clock slew 163 ps at typical on 7 pins) fail; LVS, gatesim, equiv, rtl, structure, crossings, macros, antenna, IR and the rest pass; DRC still running at the last record | T4, 6b6961e |
+| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T4 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
 and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
