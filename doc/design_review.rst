@@ -46,7 +46,7 @@ The plan was reviewed twice before design work, against the requirements only. E
      - serious
      - Scan shift passed through the reset synchronizers, so a shifted 0 cleared a whole domain in mid-shift.
      - In ``test_mode`` each reset synchronizer passes its raw reset pin.
-     - scan shift simulation through every chain on the final netlists (the eight top chains on the placed netlists of both levels before commit c3e7e97, the partition's four chains on its routed netlist in run P6)
+     - scan shift simulation through every chain on the final netlists (the top's eight chains with the partitions' sixteen strung in, on the routed netlists of runs T4 and P8, and the partition's four chains on its own in P8)
    * - R8
      - serious
      - The pipeline gives a load-to-use of 7, not 6, so there is no spare stage. A queue left non-empty by a stall adds a cycle.

@@ -200,6 +200,9 @@ as three makes side by side):
      - fail: setup -2.014 ns on 248 endpoints into the partitions and -1.127 ns out of them (func and mbist, slow);
        hold -0.117 ns (slow) and -0.076 ns (fast) on the partition's macro data inputs; the self-test rejects every
        broken copy
+   * - scan shift through the top's eight chains with the partitions' sixteen strung in (``make top-scan-sim``)
+     - pass, 2,974 to 2,977 stages a chain, 0 wrong and 0 unknown bits (the reset synchronizers pass their raw pins
+       in ``test_mode``, design review R7)
    * - trunk rule (``make check-trunk-rule``)
      - pass at both levels: 862 partition trunk nets, 1,363 top trunk nets (178,635 um on the rule). The check
        finds trunks by their loads, so it also read the net that global routing had routed without the rule
