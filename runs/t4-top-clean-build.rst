@@ -167,7 +167,8 @@ antenna net now pass. Failures by class:
      - 7 of 7,916 clock pins
      - 163.0 ps against 150 ps
 
-Hold passes in every mode and corner. The capacitance misses sit on the buffer nets that ran several times their
+Hold passes in every mode and corner. DRC of the merged GDS was still running at the last record (its extra decks 4
+and 5 after more than an hour each), so the run has no verdict yet and ``runs/signoff.csv`` holds no T4 figures. The capacitance misses sit on the buffer nets that ran several times their
 bounding box in global routing (``place31820``, ``place30154``), which is the same cause as the setup misses.
 
 ::
@@ -203,6 +204,12 @@ as three makes side by side):
    * - scan shift through the top's eight chains with the partitions' sixteen strung in (``make top-scan-sim``)
      - pass, 2,974 to 2,977 stages a chain, 0 wrong and 0 unknown bits (the reset synchronizers pass their raw pins
        in ``test_mode``, design review R7)
+   * - the scan self-test (``make top-scan-sim-selftest``)
+     - the cut in chain 5 was found
+   * - supply electromigration of the top at 1.25 times the workload's currents (``make em-check-top``, from its own
+       ``signoff run --only ir``, IR drop 0.53%)
+     - pass, worst 20.1% of the LEF's DC limit on a Metal1 rail beside partition 2, TopMetal2 13.7% at the
+       north taps, the partitions' TopMetal1 pins 4.4%
    * - trunk rule (``make check-trunk-rule``)
      - pass at both levels: 862 partition trunk nets, 1,363 top trunk nets (178,635 um on the rule). The check
        finds trunks by their loads, so it also read the net that global routing had routed without the rule
