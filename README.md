@@ -42,6 +42,7 @@ equivalence and the rest, as `signoff/pending` lists. Flat timing across both le
 | partition DRC, LVS, antennas | clean | clean | P8, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.095% at 28.5 mW | P8, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 19.1% (Metal1 rail) | P8, 6b6961e |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.53% | T4, 6b6961e |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 20.1% (Metal1 rail), 13.7% on TopMetal2 | T4, 6b6961e |
 | top setup and hold, clock tree | no violation | setup -0.25 ns (TNS -2.25 ns), hold +0.08 ns | T4, 6b6961e |
 | top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
