@@ -1,4 +1,5 @@
 source flow/vlsu_part/common.tcl
+source flow/vlsu_part/macro_hold.tcl
 
 read_db $build_dir/4_cts.odb
 read_libraries
@@ -36,6 +37,9 @@ estimate_parasitics -global_routing
 repair_design -cap_margin 30 -slew_margin 30
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
+# The macros' inputs keep 0.3 ns (macro_hold.tcl has the reason), and their
+# setup slack stays above 1 ns.
+pad_macro_inputs 0.3 1.0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
