@@ -1,5 +1,5 @@
 .PHONY: signoff-part signoff-top signoff-scripts part-scan-sim-selftest check-floorplan-final check-trunk-rule \
-  check-trunk-rule-selftest
+  check-trunk-rule-selftest check-floorplan-scan-selftest check-edge-min-area check-edge-min-area-selftest
 
 # Each level is built to GDS and signed off in a make of its own, so that the top's make finds the routed
 # partition and takes its views from it. A failing step does not stop the others, and the target fails if any
@@ -24,7 +24,8 @@ signoff-top: top-gds
 # the project's own checks on both routed levels, each beside the run that shows it failing on a bad input
 signoff-scripts: part-scan-sim part-scan-sim-selftest top-scan-sim top-scan-sim-selftest mbist-sim mbist-sim-fault \
   xprop-netlist xprop-netlist-selftest flat-timing flat-timing-selftest em-check em-check-selftest \
-  check-floorplan-final check-floorplan-selftest check-trunk-rule check-trunk-rule-selftest
+  check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest \
+  check-edge-min-area check-edge-min-area-selftest
 
 part-scan-sim-selftest: build/vlsu_part/final.odb
 	scripts/scan_shift_sim_selftest.sh build/vlsu_part/final.v build/vlsu_part/final.odb build/vlsu_part/scan_sim_selftest
@@ -46,3 +47,30 @@ check-trunk-rule-selftest:
 	fi
 	grep -q "is not routed" build/vlsu_part/trunk_selftest.log
 	@echo "check_trunk_rule rejected the unrouted partition"
+
+# The check must reject a copy of the routed top in which one flop's scan input is cut off its chain.
+check-floorplan-scan-selftest:
+	mkdir -p build/vlsu_top/selftest
+	printf '%s\n' 'read_db build/vlsu_top/final.odb' \
+	  'set block [ord::get_db_block]' \
+	  'set cut ""' \
+	  'foreach inst [$$block getInsts] {' \
+	  '  set scd [$$inst findITerm SCD]' \
+	  '  if {$$scd ne "NULL" && [$$scd getNet] ne "NULL" && [[$$scd getNet] getSigType] eq "SIGNAL"} { $$scd disconnect; set cut [$$inst getName]; break }' \
+	  '}' \
+	  'if {$$cut eq ""} { error "no connected scan input found" }' \
+	  'puts "cut the scan input of $$cut"' \
+	  'write_db build/vlsu_top/selftest/cut_chain.odb' > build/vlsu_top/selftest/cut_chain.tcl
+	$(TOP_OPENROAD) build/vlsu_top/selftest/cut_chain.tcl
+	if $(TOP_CHECK) top build/vlsu_top/selftest/cut_chain.odb > build/vlsu_top/selftest/cut_chain.log 2>&1; then \
+	  echo "check_floorplan passed a cut scan chain"; exit 1; \
+	fi
+	grep -q "scan chains end at" build/vlsu_top/selftest/cut_chain.log
+	@echo "check_floorplan rejected the cut scan chain"
+
+# Minimum metal area along the partitions' edges in the top's merged GDS, and its rejection of a lone short wire
+check-edge-min-area:
+	$(PYTHON_EXE) scripts/check_edge_min_area.py build/vlsu_top/final.gds
+
+check-edge-min-area-selftest:
+	scripts/check_edge_min_area_selftest.sh build/vlsu_top/final.gds build/vlsu_top/edge_area_selftest

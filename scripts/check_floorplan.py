@@ -276,13 +276,95 @@ else:
             fail("%s pins are on %s, and TopMetal1 is expected" % (name, sorted(layers) or "no layer"))
 
 # scan
-# Before stitching the chains are only their ports, declared in the RTL.
+# Before stitching the chains are only their ports, declared in the RTL. The top's chains are stitched by its own
+# script, which records nothing in the database's DFT section, so they are traced through the netlist: from each
+# scan_in port to the one scan input (a flop's SCD, a lockup latch's D, a partition's scan_in pin or a scan_out
+# port) that each stage's output reaches through buffers, delay cells and inverters. A partition's scan_in[k]
+# continues at its scan_out[k].
+SCAN_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)")
+
+
+def scan_successors(net):
+    """Scan inputs reachable from net through buffers: (kind, object)."""
+    found, pending, seen = [], [net], set()
+    while pending:
+        current = pending.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for bterm in current.getBTerms():
+            if bterm.getIoType() == "OUTPUT" and re.match(r"scan_out\[\d+\]$", bterm.getName()):
+                found.append(("port", bterm))
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst, pin = iterm.getInst(), iterm.getMTerm().getName()
+            master = inst.getMaster().getName()
+            if inst.getMaster().isBlock():
+                if re.match(r"scan_in\[\d+\]$", pin):
+                    found.append(("block", iterm))
+            elif pin == "SCD" or (pin == "D" and "dllrq" in master):
+                found.append(("cell", iterm))
+            elif SCAN_THROUGH.match(master):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return found
+
+
+def trace_chains(count):
+    """[(flops, end)] for each stitched chain, or [] when no scan_in port reaches a scan input."""
+    traced = []
+    for index in range(count):
+        bterm = block.findBTerm("scan_in[%d]" % index)
+        net = bterm.getNet() if bterm else None
+        flops, end, steps = 0, None, 0
+        while net is not None and steps < 100000:
+            steps += 1
+            found = scan_successors(net)
+            if len(found) != 1:
+                end = "%d scan inputs after %s" % (len(found), net.getName())
+                break
+            kind, item = found[0]
+            if kind == "port":
+                end = item.getName()
+                break
+            inst = item.getInst()
+            if kind == "block":
+                out = inst.findITerm(item.getMTerm().getName().replace("scan_in", "scan_out"))
+                net = out.getNet() if out else None
+                continue
+            if "dllrq" not in inst.getMaster().getName():
+                flops += 1
+            q = inst.findITerm("Q")
+            net = q.getNet() if q else None
+        if flops == 0 and end is not None and end.startswith("0 scan inputs"):
+            continue
+        traced.append((flops, end or "no end"))
+    # unstitched: the RTL's own scan wiring reaches no scan_out port
+    if not any(end.startswith("scan_out") for _, end in traced):
+        return []
+    return traced
+
+
+traced = []
 chains = list(block.getDft().getScanChains())
 if chains:
     note("scan chains: %d" % len(chains))
     if len(chains) != target["chains"]:
         fail("%d scan chains, and %d are expected" % (len(chains), target["chains"]))
 else:
+    traced = trace_chains(target["chains"])
+if not chains and traced:
+    lengths = [length for length, _ in traced]
+    note("scan chains traced through the netlist: %d, %d to %d flops (partitions' chains count as one stage each)"
+         % (len(traced), min(lengths), max(lengths)))
+    ends = [end for _, end in traced]
+    if ends != ["scan_out[%d]" % i for i in range(target["chains"])]:
+        fail("scan chains end at %s" % ends)
+    if max(lengths) > 1.1 * min(lengths):
+        fail("scan chains differ in length by more than 10%%: %d to %d flops" % (min(lengths), max(lengths)))
+elif not chains:
     expected = ["scan_en", "test_mode"] + bits("scan_in", 0, target["chains"]) + bits("scan_out", 0, target["chains"])
     missing = [name for name in expected if name not in ports]
     extra = [name for name in ports if re.match(r"scan_(in|out)\[(\d+)\]", name)
