@@ -115,17 +115,33 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repairs here use placement parasitics inside one incremental route. With global-route parasitics every
-# repaired net is routed again at once, and the router's search for congested neighbours then kept
-# repair_design in its first pass for over 25 minutes. Setup repair takes the worst tenth of the violating
-# endpoints only, as a full pass had sat on one clock gate's enable for 30 minutes.
+# Design rules are repaired on placement parasitics inside one incremental route: with global-route
+# parasitics every repaired net is routed again at once, and the router's search for congested neighbours then
+# kept repair_design in its first pass for over 25 minutes.
+# Setup is repaired on global-route parasitics, which see the detours that placement parasitics miss. In T4 the
+# repair on placement parasitics found 35 violating endpoints and repaired 3, while global-route parasitics read
+# -6.08 ns and the routed top -1.74 ns (-2.57 ns at sign-off), on long crossbar nets that the router took around
+# the congested Metal2 under the partitions. On T4's clock tree database, this repair took the global-route
+# estimate from -6.30 to -1.09 ns in 36 minutes (116 cells sized up, 56 buffers). It takes the worst tenth of the
+# violating endpoints, as a full pass had sat on one clock gate's enable for 30 minutes. The resizer routes each
+# changed net again itself; detailed placement then moves cells, whose nets are routed again incrementally.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 10 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 10 -skip_last_gasp -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_setup.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -hold -hold_margin 0.08 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_hold.rpt
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
