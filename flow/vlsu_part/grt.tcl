@@ -32,9 +32,13 @@ unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports {scan_en test_mode}]
 # Routed, bank 1's response registers drove up to 452 fF against the 300 fF
 # limit, and one macro input missed hold by 2 ps, so design rules keep a
-# third in reserve here and hold keeps 0.08 ns.
+# third in reserve here and hold keeps 0.08 ns. A margin does not catch a net
+# that detailed routing makes twice as long as global routing did: in P9 a
+# single-strength flop drove 418 fF over 700 um of port-to-bank net, and a
+# buf_1 370 fF over 680 um. Nets longer than 400 um are therefore buffered,
+# so that no driver sees more than 400 um of estimated wire.
 estimate_parasitics -global_routing
-repair_design -cap_margin 30 -slew_margin 30
+repair_design -cap_margin 30 -slew_margin 30 -max_wire_length 400
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -verbose
 # The macros' inputs keep 0.3 ns (macro_hold.tcl has the reason), and their
