@@ -138,6 +138,17 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 61,393 cells at synthesis, 8,069,178 um of wire, 73% utilization
+   * - P9
+     - 6b6961e, flow of 4e05616, from P8's clock tree
+     - vlsu_part
+     - GDS, sign-off
+     - +0.389
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 319 delay cells on SRAM inputs, 60% routed; SIGNOFF FAIL (electrical: 4 slew and 3 capacitance pins on two
+       nets; a stale pending row)
    * - B1
      - 8345487
      - testbench
@@ -170,4 +181,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P7, partition with design-rule margins <p7-partition-margins.rst>`_,
 `T3, top clock tree and routing <t3-top-clock-tree.rst>`_,
 `P8, partition from a clean checkout <p8-partition-clean-build.rst>`_,
-`T4, top from a clean checkout <t4-top-clean-build.rst>`_.
+`T4, top from a clean checkout <t4-top-clean-build.rst>`_,
+`P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_.
