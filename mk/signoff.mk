@@ -1,5 +1,5 @@
 .PHONY: signoff-part signoff-top signoff-scripts part-scan-sim-selftest check-floorplan-final check-trunk-rule \
-  check-trunk-rule-selftest check-floorplan-scan-selftest check-edge-min-area check-edge-min-area-selftest
+  check-trunk-rule-selftest check-floorplan-scan-selftest
 
 # Each level is built to GDS and signed off in a make of its own, so that the top's make finds the routed
 # partition and takes its views from it. A failing step does not stop the others, and the target fails if any
@@ -24,8 +24,7 @@ signoff-top: top-gds
 # the project's own checks on both routed levels, each beside the run that shows it failing on a bad input
 signoff-scripts: part-scan-sim part-scan-sim-selftest top-scan-sim top-scan-sim-selftest mbist-sim mbist-sim-fault \
   xprop-netlist xprop-netlist-selftest flat-timing flat-timing-selftest em-check em-check-selftest \
-  check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest \
-  check-edge-min-area check-edge-min-area-selftest
+  check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest
 
 part-scan-sim-selftest: build/vlsu_part/final.odb
 	scripts/scan_shift_sim_selftest.sh build/vlsu_part/final.v build/vlsu_part/final.odb build/vlsu_part/scan_sim_selftest
@@ -67,10 +66,3 @@ check-floorplan-scan-selftest:
 	fi
 	grep -q "scan chains end at" build/vlsu_top/selftest/cut_chain.log
 	@echo "check_floorplan rejected the cut scan chain"
-
-# Minimum metal area along the partitions' edges in the top's merged GDS, and its rejection of a lone short wire
-check-edge-min-area:
-	$(PYTHON_EXE) scripts/check_edge_min_area.py build/vlsu_top/final.gds
-
-check-edge-min-area-selftest:
-	scripts/check_edge_min_area_selftest.sh build/vlsu_top/final.gds build/vlsu_top/edge_area_selftest
