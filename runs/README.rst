@@ -137,7 +137,8 @@ run reaches global and detailed routing.
      - +0.011
      - 0
      - 0
-     - 61,393 cells at synthesis, 8,069,178 um of wire, 73% utilization
+     - 61,393 cells at synthesis, 8,069,178 um of wire, 73% utilization; sign-off fails on slack, electrical and
+       clocks; DRC of the merged GDS passes (main and extra decks, run alone)
    * - P9
      - 6b6961e, flow of 4e05616, from P8's clock tree
      - vlsu_part

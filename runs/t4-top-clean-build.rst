@@ -167,8 +167,19 @@ antenna net now pass. Failures by class:
      - 7 of 7,916 clock pins
      - 163.0 ps against 150 ps
 
-Hold passes in every mode and corner. DRC of the merged GDS was still running at the last record (its extra decks 4
-and 5 after more than an hour each), so the run has no verdict yet and ``runs/signoff.csv`` holds no T4 figures. The capacitance misses sit on the buffer nets that ran several times their
+Hold passes in every mode and corner. DRC of the merged GDS had not ended when that run was stopped (its extra decks
+4 and 5 after more than an hour each), so the run wrote no verdict and ``runs/signoff.csv`` holds no T4 figures. DRC
+then ran alone on the same GDS (``signoff run signoff/vlsu_top.toml --only drc``, same clone) and passed: the GDS
+holds every shape and cell of the database, and the kit's main and extra decks (862 rules) found nothing, in 9,890 s,
+most of it in the latch-up deck (LU.c and LU.c1, 9,243 s on one thread). The partitions are black boxes there,
+passed in their own run; the extra deck's nine M4.d markers lie inside them, on a reduced copy of the partition's
+layout in which wire ends near the south edge lost their vias, and are not counted.
+
+::
+
+    PASS  drc          3 of 3 items passed, 9890 s
+            note: black boxes, not checked inside: vlsu_part (passed in .../signoff/vlsu_part/report.json)
+            note: density was not checked The capacitance misses sit on the buffer nets that ran several times their
 bounding box in global routing (``place31820``, ``place30154``), which is the same cause as the setup misses.
 
 ::
@@ -215,5 +226,7 @@ as three makes side by side):
        finds trunks by their loads, so it also read the net that global routing had routed without the rule
        (GRT-0273), which the detailed router drew on the rule
    * - floorplan on the routed databases (``make check-floorplan-final``)
-     - pass at both levels; the top's scan-chain line reads "not stitched yet" on the final database, which the
-       check does not read correctly there (the scan simulation traces eight chains)
+     - pass at both levels; the top's scan-chain line read "not stitched yet" on the final database, because the
+       top's chains leave the database's DFT section empty. The check now traces the chains through the netlist
+       (commit d6a3143): eight chains of 981 flops on T4's final database, and a copy with one scan input cut
+       fails it (``make check-floorplan-scan-selftest``)
