@@ -150,6 +150,16 @@ run reaches global and detailed routing.
      - 0
      - 319 delay cells on SRAM inputs, 60% routed; SIGNOFF FAIL (electrical: 4 slew and 3 capacitance pins on two
        nets; a stale pending row)
+   * - P10
+     - 6b6961e, flow of d12ecd8, from P8's clock tree
+     - vlsu_part
+     - GDS, sign-off
+     - +0.473
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 878 buffers on nets over 400 um, 61% routed; SIGNOFF PASS (28 checks)
    * - B1
      - 8345487
      - testbench
@@ -183,4 +193,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T3, top clock tree and routing <t3-top-clock-tree.rst>`_,
 `P8, partition from a clean checkout <p8-partition-clean-build.rst>`_,
 `T4, top from a clean checkout <t4-top-clean-build.rst>`_,
-`P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_.
+`P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_,
+`P10, partition with long nets buffered <p10-partition-long-nets.rst>`_.

@@ -9,15 +9,15 @@ vlsu_part,bench_stride2_elements_per_cycle,7.218
 vlsu_part,bench_unaligned_elements_per_cycle,7.164
 vlsu_part,bench_workload_end_ns,12655
 vlsu_part,bench_workload_start_ns,8220
-vlsu_part,cell_area_um2,461006
+vlsu_part,cell_area_um2,475146
 vlsu_part,core_area_um2,1.42012e+06
 vlsu_part,die_area_um2,1.44916e+06
 vlsu_part,excepted_endpoints,0
 vlsu_part,exceptions,6
-vlsu_part,hold_slack_ns,0.034411
+vlsu_part,hold_slack_ns,0.040047
 vlsu_part,period_ns,8.68
-vlsu_part,power_mw,28.6692
-vlsu_part,setup_slack_ns,0.389169
+vlsu_part,power_mw,29.3197
+vlsu_part,setup_slack_ns,0.472612
 vlsu_part,synth_cells,13543
 vlsu_part,timed_endpoints,26367
-vlsu_part,wire_length_um,1.45439e+06
+vlsu_part,wire_length_um,1.46797e+06
