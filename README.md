@@ -15,13 +15,19 @@ below them.
 
 ## Status
 
-Nothing is signed off yet. The RTL is frozen at commit 6b6961e. The partition was built from a clean checkout at
-that commit, routed, streamed and signed off (run P8): 26 checks pass, among them DRC, LVS, routing, antennas, IR
-drop, electrical rules and gate-level simulation, and hold misses by up to 0.098 ns on four macro data inputs, as
-`signoff/pending` lists. The top was built again against that partition from the same checkout (run T4), routed with no violation and
-streamed, with setup missing by 1.74 ns on long crossbar nets into the partitions. Its sign-off fails on setup, slew and
-capacitance on those nets and on clock slew at the typical corner, and passes LVS, gate-level simulation,
-equivalence and the rest, as `signoff/pending` lists. Flat timing across both levels fails for the same reasons.
+The partition `vlsu_part` is signed off: run P10 (RTL of commit 6b6961e, flow of commit d12ecd8) ends SIGNOFF PASS
+with 28 checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and
+extra decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
+electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
+utilization exceeds by one point (61.0%), as `signoff/pending` lists.
+
+The top `vlsu_top` is not signed off. Its last full sign-off is run T4, built from a clean checkout against the
+earlier partition P8: routed with no violation and streamed, DRC of the merged GDS passes with the main and extra
+decks, and LVS, gate-level simulation, equivalence and the rest pass, while setup misses by 2.57 ns on long crossbar
+nets into the partitions, with slew and capacitance misses on the same nets and clock slew over the limit on 7 pins
+at the typical corner, as `signoff/pending` lists. Flat timing across both levels fails for the same reasons. Run T5
+builds the top against P9's views with setup repaired on global-route parasitics (global-route estimate -0.63 ns
+against T4's -6.08 ns); see runs/README.rst for how far it got. The top is to be built again against P10's views.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -30,25 +36,26 @@ equivalence and the rest, as `signoff/pending` lists. Flat timing across both le
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,281 (RTL), 10,265 (placed netlists) | bench and `make mbist-sim`, c3e7e97 |
 | coverage, top | 90% of lines and branches | 100% and 99.8% | bench, 6b6961e |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | bench, 6b6961e |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P8, 6b6961e |
-| partition cells | 16,000 planned | 13,543 at synthesis, 22,073 routed | P8, 6b6961e |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P10, 6b6961e |
+| partition cells | 16,000 planned | 13,543 at synthesis, 23,153 routed (without fill) | P10, 6b6961e |
 | top cells | 15,000 planned | 61,393 at synthesis | T4, 6b6961e |
-| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 59.7% routed, 1.261:1 | P8, 6b6961e |
+| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 61.0% routed, 1.261:1 | P10, 6b6961e |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup and hold, routed | no violation | setup +0.377 ns, hold -0.098 ns (4 macro inputs) | P8, 6b6961e |
-| partition slew and capacitance | kit limits | met | P8, 6b6961e |
-| partition clock tree | fanout 8, double-width trunks | skew 0.262 ns, latency 1.96 ns, 862 of 862 trunk nets on the rule | P8, 6b6961e |
-| partition DRC, LVS, antennas | clean | clean | P8, 6b6961e |
-| partition static IR drop | 0.6% of the supply | 0.095% at 28.5 mW | P8, 6b6961e |
-| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 19.1% (Metal1 rail) | P8, 6b6961e |
+| partition setup and hold, routed | no violation | setup +0.473 ns, hold +0.040 ns (sign-off) | P10, 6b6961e |
+| partition slew and capacitance | kit limits | met | P10, 6b6961e |
+| partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 1.946 ns, 862 of 862 trunk nets on the rule | P10, 6b6961e |
+| partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
+| partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
+| partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
 | top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.53% | T4, 6b6961e |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 20.1% (Metal1 rail), 13.7% on TopMetal2 | T4, 6b6961e |
 | top setup and hold, clock tree | no violation | setup -0.25 ns (TNS -2.25 ns), hold +0.08 ns | T4, 6b6961e |
 | top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
 | top detailed routing | no violation | 0 violations, 0 antenna nets, 8,069,178 um | T4, 6b6961e |
 | top setup and hold, routed | no violation | setup -1.737 ns (TNS -49.5 ns), hold +0.011 ns (flow's reports) | T4, 6b6961e |
-| top sign-off | SIGNOFF PASS | slack (setup -2.569 ns, 551 endpoints), electrical (28 slew, 8 capacitance) and clocks (clock slew 163 ps at typical on 7 pins) fail; LVS, gatesim, equiv, rtl, structure, crossings, macros, antenna, IR and the rest pass; DRC still running at the last record | T4, 6b6961e |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
+| top sign-off | SIGNOFF PASS | slack (setup -2.569 ns, 551 endpoints), electrical (28 slew, 8 capacitance) and clocks (clock slew 163 ps at typical on 7 pins) fail; DRC (main and extra decks, run alone), LVS, gatesim, equiv, rtl, structure, crossings, macros, antenna, IR and the rest pass | T4 on P8, 6b6961e |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T4 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
