@@ -160,6 +160,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 878 buffers on nets over 400 um, 61% routed; SIGNOFF PASS (28 checks)
+   * - T5
+     - 6b6961e, flow of 4d98f05, on P9's views
+     - vlsu_top
+     - detailed route (antenna rounds); global-route slack
+     - -0.63
+     - -10.6
+     - -0.01
+     - 0
+     - 0 (before the antenna rounds)
+     - 7,986,570 um of wire; setup repaired on global-route parasitics
    * - B1
      - 8345487
      - testbench
@@ -194,4 +204,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P8, partition from a clean checkout <p8-partition-clean-build.rst>`_,
 `T4, top from a clean checkout <t4-top-clean-build.rst>`_,
 `P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_,
-`P10, partition with long nets buffered <p10-partition-long-nets.rst>`_.
+`P10, partition with long nets buffered <p10-partition-long-nets.rst>`_,
+`T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_.
