@@ -163,13 +163,13 @@ run reaches global and detailed routing.
    * - T5
      - 6b6961e, flow of 4d98f05, on P9's views
      - vlsu_top
-     - detailed route (antenna rounds); global-route slack
-     - -0.63
-     - -10.6
-     - -0.01
+     - routed; slack from the flow's reports
+     - -0.621
+     - -60.2
+     - -0.005
      - 0
-     - 0 (before the antenna rounds)
-     - 7,986,570 um of wire; setup repaired on global-route parasitics
+     - 0
+     - 7,986,570 um of wire, 73%; setup repaired on global-route parasitics (estimate -0.63 ns there)
    * - B1
      - 8345487
      - testbench

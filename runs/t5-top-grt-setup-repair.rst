@@ -52,7 +52,29 @@ Results
      - 0 violations after 19 iterations, 8,069,178 um, 66 antenna nets
      - 0 violations after 18 iterations, 7,986,570 um, 61 antenna nets
 
-After detailed routing, antenna repair took three rounds (61 nets, then 4, then 1), each with a detailed route of
-its own. The third round's route was still running when this record was written, before fill, extraction and the
-GDS, so T5 has no routed timing, no GDS and no sign-off yet; global-route parasitics put setup at -0.63 ns (TNS
--10.6 ns) against T4's -6.08 ns (TNS -126.9 ns) at the same point. Whether the routed top closes is open.
+After detailed routing, antenna repair took three rounds (61 nets, then 4, then 1) and left none. Routed timing from
+the flow's reports (own extraction, P9's views, one corner a session), against T4's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T4 (on P8)
+     - T5 (on P9)
+   * - setup, func and mbist, slow (ns)
+     - -1.737 (TNS -49.5)
+     - -0.621 (TNS -60.2)
+   * - hold, fast (ns)
+     - +0.011
+     - -0.005 (one endpoint, every mode)
+   * - worst endpoints
+     - ``u_part2/req_wdata[64]`` and other crossbar paths into the partitions
+     - ``u_xbar_req.vec_st_done``, the load buffer's ``head_need`` and ``gathered`` registers
+   * - wire, utilization
+     - 8,069,178 um, 73%
+     - 7,986,570 um, 73%
+
+The worst slack improved by 1.1 ns and the crossbar paths into the partitions left the top of the list, while more
+endpoints miss by a little (TNS -60.2 against -49.5). In T4 sign-off read setup 0.83 ns worse than the flow's reports
+on the same path, so T5's sign-off figure is not known from these. The GDS was being streamed at the end of the
+session; T5 has no sign-off run, and the top is next to be built on P10's views.

@@ -26,8 +26,9 @@ earlier partition P8: routed with no violation and streamed, DRC of the merged G
 decks, and LVS, gate-level simulation, equivalence and the rest pass, while setup misses by 2.57 ns on long crossbar
 nets into the partitions, with slew and capacitance misses on the same nets and clock slew over the limit on 7 pins
 at the typical corner, as `signoff/pending` lists. Flat timing across both levels fails for the same reasons. Run T5
-builds the top against P9's views with setup repaired on global-route parasitics (global-route estimate -0.63 ns
-against T4's -6.08 ns); see runs/README.rst for how far it got. The top is to be built again against P10's views.
+built the top against P9's views with setup repaired on global-route parasitics and routed it with no violation:
+the flow's reports read setup -0.621 ns (TNS -60.2 ns) and hold -0.005 ns, against T4's -1.737 ns; it has no
+sign-off run yet. The top is to be built again against P10's views.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
