@@ -4,8 +4,8 @@
 # The routed netlists and parasitics are read as they are, and never built here.
 FLAT_TOP_NETLIST ?= build/vlsu_top/final.v
 FLAT_PART_NETLIST ?= build/vlsu_part/final.v
-FLAT_TOP_SPEF ?= build/vlsu_top/final.spef
-FLAT_PART_SPEF ?= build/vlsu_part/final.spef
+FLAT_TOP_SPEF ?= build/vlsu_top/final_{corner}.spef
+FLAT_PART_SPEF ?= build/vlsu_part/final_rc_{corner}.spef
 FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= slow fast
 FLAT_MAX_UNANNOTATED ?= 10

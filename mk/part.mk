@@ -9,7 +9,7 @@ PART_OPENROAD := openroad -exit -no_splash -no_init -threads 4
 # one before, so that a first top build needs no partition route.
 PART_ABSTRACT_DB ?= $(firstword $(wildcard $(PART_BUILD)/final.odb) $(PART_BUILD)/3_place.odb)
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-finish part-gds part-views part-scan-sim part-abstract FORCE
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-finish part-gds part-views part-scan-sim part-abstract part-corner-spef FORCE
 
 FORCE:
 
@@ -130,6 +130,14 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
 	mv $(PART_BUILD)/final_stream.gds $@
 
 part-gds: $(PART_BUILD)/final.gds
+
+# The routed partition's parasitics at each corner's scale, for flat timing. The partition's own reports and its
+# views keep the nominal final.spef.
+$(PART_BUILD)/final_rc_slow.spef: $(PART_BUILD)/final.odb scripts/corner_spef.tcl flow/vlsu_top/rc.tcl flow/vlsu_top/finish.tcl
+	DATABASE=$(PART_BUILD)/final.odb PREFIX=$(PART_BUILD)/final_rc $(PART_OPENROAD) scripts/corner_spef.tcl \
+	  > $(PART_BUILD)/final_rc.log 2>&1 || { tail -20 $(PART_BUILD)/final_rc.log; exit 1; }
+
+part-corner-spef: $(PART_BUILD)/final_rc_slow.spef
 
 # scan shift through every chain of the routed netlist
 part-scan-sim: $(PART_BUILD)/final.odb

@@ -23,7 +23,7 @@ signoff-top: top-gds
 
 # the project's own checks on both routed levels, each beside the run that shows it failing on a bad input
 signoff-scripts: part-scan-sim part-scan-sim-selftest top-scan-sim top-scan-sim-selftest mbist-sim mbist-sim-fault \
-  xprop-netlist xprop-netlist-selftest flat-timing flat-timing-selftest em-check em-check-selftest \
+  xprop-netlist xprop-netlist-selftest part-corner-spef flat-timing flat-timing-selftest em-check em-check-selftest \
   check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest
 
 part-scan-sim-selftest: build/vlsu_part/final.odb

@@ -4,7 +4,7 @@ TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/vlsu_top/base
 TOP_RTL := $(filter-out rtl/vlsu_part.sv,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 TOP_SDC := $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/mbist.sdc
-TOP_TCL := $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/libraries.tcl
+TOP_TCL := $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/chains.tcl
 TOP_OPENROAD := openroad -exit -no_splash -no_init -threads 4
 TOP_CHECK := $(TOP_OPENROAD) -python scripts/check_floorplan.py
 
@@ -14,7 +14,7 @@ PART_VIEWS ?= build/vlsu_part/views
 TOP_VIEWS_TARGET := $(if $(filter build/vlsu_part/views,$(PART_VIEWS)),part-abstract,)
 TOP_ENV := TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) PART_VIEWS=$(abspath $(PART_VIEWS))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-picture top-views check-floorplan \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-picture top-views check-floorplan \
   check-floorplan-part check-floorplan-top check-floorplan-selftest FORCE
 
 FORCE:
@@ -99,25 +99,33 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.inputs
 top-grt: $(TOP_BUILD)/5_1_grt.odb
 
 $(TOP_BUILD)/route.inputs: $(TOP_BUILD)/5_1_grt.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/5_1_grt.odb $(TOP_TCL) $(TOP_FLOW)/route.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC),$(PART_TIMING))
+	$(call top_inputs,$(TOP_BUILD)/5_1_grt.odb $(TOP_TCL) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/route.tcl $(TOP_SDC),$(PART_TIMING))
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/5_route.log; exit $${PIPESTATUS[0]}
+
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_route.odb FORCE
+	$(call top_inputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route_slow.spef $(TOP_BUILD)/5_route_fast.spef $(TOP_TCL) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC),$(PART_TIMING))
 
 # routed timing of every mode, one corner a session, and the routed tree
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl 2>&1 | tee $(TOP_BUILD)/5_route.log; exit $${PIPESTATUS[0]}
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
+	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/6_eco.log; exit $${PIPESTATUS[0]}
 	for mode in func shift mbist; do \
 	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner DATABASE=$@ SPEF=$(TOP_BUILD)/final.spef $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl \
+	    MODE=$$mode CORNER=$$corner DATABASE=$@ SPEF=$(TOP_BUILD)/final_$$corner.spef $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl \
 	      > $(TOP_BUILD)/reports/routed_$${mode}_$$corner.txt 2>&1 || { tail -20 $(TOP_BUILD)/reports/routed_$${mode}_$$corner.txt; rm -f $@; exit 1; }; \
 	  done; \
 	done
 	grep -h "^mode\|^worst\|^tns" $(TOP_BUILD)/reports/routed_*.txt
 	for corner in slow fast; do \
-	  CORNER=$$corner DATABASE=$@ SPEF=$(TOP_BUILD)/final.spef $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/clock_report.tcl \
+	  CORNER=$$corner DATABASE=$@ SPEF=$(TOP_BUILD)/final_$$corner.spef $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/clock_report.tcl \
 	    > $(TOP_BUILD)/reports/clock_routed_$$corner.txt 2>&1 || { tail -20 $(TOP_BUILD)/reports/clock_routed_$$corner.txt; rm -f $@; exit 1; }; \
 	done
 	grep -hv "^\[" $(TOP_BUILD)/reports/clock_routed_*.txt
 
-top-route: $(TOP_BUILD)/final.odb
+top-eco: $(TOP_BUILD)/final.odb
 
 # The partitions are merged from their own GDS, which holds their macros. PART_GDS is read, never built
 # here, so that the top's stream does not start the partition's flow.

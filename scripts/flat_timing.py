@@ -59,8 +59,9 @@ def main():
 
     # inputs
     needed = [args.top_netlist, args.part_netlist] + [f"{args.sdc_dir}/{mode}.sdc" for mode in modes]
+    # A parasitics path may hold {corner}, which each corner's session fills in.
     if not args.no_parasitics:
-        needed += [args.top_spef, args.part_spef]
+        needed += [path.replace("{corner}", corner) for corner in corners for path in (args.top_spef, args.part_spef)]
     missing = [path for path in needed if not os.path.isfile(path)]
     if missing:
         for path in missing:
@@ -89,7 +90,9 @@ def main():
             result = out / f"{mode}_{corner}.result"
             log = out / f"{mode}_{corner}.log"
             result.unlink(missing_ok=True)
-            environment.update({"MODE": mode, "CORNER": corner, "RESULT": str(result)})
+            environment.update({"MODE": mode, "CORNER": corner, "RESULT": str(result),
+                                "TOP_SPEF": args.top_spef.replace("{corner}", corner),
+                                "PART_SPEF": args.part_spef.replace("{corner}", corner)})
             command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPT)]
             try:
                 with open(log, "w") as stream:
@@ -130,7 +133,7 @@ def main():
 
     # summary
     lines = []
-    parasitics = "none, development only" if args.no_parasitics else f"{args.top_spef}, {args.part_spef}"
+    parasitics = "none, development only" if args.no_parasitics else f"{args.top_spef}, {args.part_spef} ({{corner}} for each corner)"
     lines.append(f"netlists {args.top_netlist}, {args.part_netlist} ({', '.join(instances)})")
     lines.append(f"parasitics {parasitics}")
     lines.append("")

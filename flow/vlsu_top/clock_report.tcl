@@ -14,7 +14,8 @@ if {[info exists ::env(SPEF)]} {
 }
 read_checked_sdc $::env(TOP_FLOW)/func.sdc
 if {![info exists ::env(SPEF)]} {
-  source $platform/setRC.tcl
+  source $::env(TOP_FLOW)/rc.tcl
+  corner_rc $corner
   set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
 }

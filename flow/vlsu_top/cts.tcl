@@ -3,7 +3,8 @@ source $::env(TOP_FLOW)/libraries.tcl
 
 read_db $::env(TOP_BUILD)/3_place.odb
 read_checked_sdc $::env(TOP_FLOW)/func.sdc
-source $platform/setRC.tcl
+source $::env(TOP_FLOW)/rc.tcl
+corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
@@ -216,6 +217,10 @@ estimate_parasitics -placement
 repair_design
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+# On T5's tree database, taking out its two long rebuffer chains moved the worst endpoint from -0.96 to -0.46 ns.
+source $::env(TOP_FLOW)/chains.tcl
+remove_rebuffer_chains 4
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.08 -verbose
 detailed_placement
 optimize_mirroring

@@ -4,7 +4,8 @@ source $::env(TOP_FLOW)/libraries.tcl
 read_db $::env(TOP_BUILD)/4_cts.odb
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_FLOW)/func.sdc
-source $platform/setRC.tcl
+source $::env(TOP_FLOW)/rc.tcl
+corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
@@ -125,6 +126,12 @@ report_worst_slack -min
 # estimate from -6.30 to -1.09 ns in 36 minutes (116 cells sized up, 56 buffers). It takes the worst tenth of the
 # violating endpoints, as a full pass had sat on one clock gate's enable for 30 minutes. The resizer routes each
 # changed net again itself; detailed placement then moves cells, whose nets are routed again incrementally.
+# Data nets are held to a slew of 0.6 ns here, against the library's limits of several ns. On T5's global-route
+# database at the slow corner's parasitics, the crossbar paths into the far partitions ran through weak drivers
+# with slews of 0.5 to 0.9 ns on long wires (u_part3/req_wdata[69] at -1.14 ns once extracted). Repairing to
+# 0.6 ns there inserted 4,556 buffers and took TNS from -87.5 to -43.5 ns; the paths into the partitions left
+# the worst 40 endpoints, and those left were the ones behind rebuffer chains, which cts.tcl now removes.
+set_max_transition 0.6 [current_design]
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design
@@ -132,7 +139,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 10 -skip_last_gasp -verbose
+# Chains that this repair strings are taken out inside the incremental route, so that the joined nets are routed
+# again (on T5's global-route database: -0.63 to -0.45 ns).
+source $::env(TOP_FLOW)/chains.tcl
 global_route -start_incremental
+remove_rebuffer_chains 4
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_setup.rpt
 estimate_parasitics -global_routing

@@ -3,7 +3,8 @@ source $::env(TOP_FLOW)/libraries.tcl
 
 read_db $::env(TOP_BUILD)/2_floorplan.odb
 read_checked_sdc $::env(TOP_FLOW)/func.sdc
-source $platform/setRC.tcl
+source $::env(TOP_FLOW)/rc.tcl
+corner_rc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Synthesis leaves about one buffer per logic cell. They are taken out here, and repair buffers only

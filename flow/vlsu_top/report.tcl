@@ -16,7 +16,8 @@ if {[info exists ::env(SPEF)]} {
 read_checked_sdc $::env(TOP_FLOW)/$::env(MODE).sdc
 check_constrained
 if {![info exists ::env(SPEF)]} {
-  source $platform/setRC.tcl
+  source $::env(TOP_FLOW)/rc.tcl
+  corner_rc $corner
   estimate_parasitics -placement
 }
 

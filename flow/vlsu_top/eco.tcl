@@ -1,0 +1,170 @@
+# ECO on the routed top
+# Sign-off times the routed layout on its own extraction at each corner; the route stage's parasitics are scaled
+# to those corners (rc.tcl). This stage repairs what those parasitics show (slew and capacitance, setup, then
+# hold), moves only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
+# those nets again. It then writes the final database and its parasitics.
+source $::env(TOP_FLOW)/checks.tcl
+source $::env(TOP_FLOW)/libraries.tcl
+source $::env(TOP_FLOW)/rc.tcl
+source $::env(TOP_FLOW)/finish.tcl
+source $::env(TOP_FLOW)/chains.tcl
+
+set build $::env(TOP_BUILD)
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_checked_sdc $::env(TOP_FLOW)/func.sdc
+set reports $build/reports
+file mkdir $reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# test controls and crossings as at global route (grt.tcl)
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
+
+# Nets that the repair changes are estimated from the corners' wire values; the rest keep their extraction.
+corner_rc
+read_spef -corner slow $build/5_route_slow.spef
+read_spef -corner fast $build/5_route_fast.spef
+
+proc eco_report {when} {
+  puts "ECO $when"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+eco_report before
+
+set block [ord::get_db_block]
+remove_fillers
+
+# what each cell and net was before the repair
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set net_pins [$net getName] [net_pins $net]
+}
+
+# Nets whose pins changed, or whose cells moved or changed, lose their wires and guides.
+proc unroute_changed_nets {} {
+  global masters places net_pins
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]}]
+    if {!$redo} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set iname [$inst getName]
+        if {[dict get $masters $iname] ne [[$inst getMaster] getName] || [dict get $places $iname] ne [$inst getLocation]} {
+          set redo 1
+          break
+        }
+      }
+    }
+    if {!$redo} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    incr count
+  }
+  return $count
+}
+
+# Rebuffer chains left by earlier repairs (chains.tcl) go first, and their joined nets lose their wires and
+# guides, since the incremental global route stops (GRT-0703) on a net whose pins no longer meet its routing.
+remove_rebuffer_chains 4
+puts "ECO nets without their wires after the chains: [unroute_changed_nets]"
+
+global_route -start_incremental
+
+# clock slew
+# Sign-off holds clock pins to 150 ps at the typical corner; this session has the slow and fast ones. On T5's
+# routed top the pins that broke 150 ps at typical read 1.49 to 1.60 times as much at slow, and the nets over
+# 150 ps at typical were those over 200 ps at slow. Each clock net with a register pin over 200 ps at slow gets
+# its buffer one size up.
+set clock_upsized 0
+set clock_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.200} continue
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $clock_nets [get_full_name $net]] < 0} {
+    lappend clock_nets [get_full_name $net]
+  }
+}
+foreach name $clock_nets {
+  foreach driver [get_pins -of_objects [get_nets $name] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    if {![dict exists $sizes $master]} {
+      puts "ECO clock net $name: [get_full_name $cell] $master left as it is"
+      continue
+    }
+    puts "ECO clock net $name: [get_full_name $cell] $master to [dict get $sizes $master]"
+    replace_cell [get_full_name $cell] [dict get $sizes $master]
+    incr clock_upsized
+  }
+}
+puts "ECO clock buffers upsized: $clock_upsized"
+
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Only new and resized cells move: the others are locked around the legalizer.
+set locked {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed
+  }
+}
+puts "ECO cells new or resized: $changed"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+puts "ECO nets routed again: [unroute_changed_nets]"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# 12 threads, fixed, so that a run repeats; the stage runs alone on the machine's 15 cores
+set_thread_count 12
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -verbose 1
+antenna_rounds $reports
+fill_and_check
+report_design_area
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $build/6_eco.odb
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+extract_corners $build/final
