@@ -20,7 +20,7 @@ proc only_rebuffer_load {net} {
   return ""
 }
 
-proc remove_rebuffer_chains {min_length} {
+proc rebuffer_chains {min_length} {
   set names {}
   set chains 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -44,6 +44,15 @@ proc remove_rebuffer_chains {min_length} {
     }
   }
   puts "rebuffer chains of $min_length or more: $chains, [llength $names] buffers"
+  return $names
+}
+
+proc count_rebuffer_chains {min_length} {
+  llength [rebuffer_chains $min_length]
+}
+
+proc remove_rebuffer_chains {min_length} {
+  set names [rebuffer_chains $min_length]
   if {[llength $names]} {
     remove_buffers {*}$names
   }

@@ -59,7 +59,9 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_pins $net]
 }
 
-# Nets whose pins changed, or whose cells moved or changed, lose their wires and guides.
+# Nets whose pins changed, or whose cells moved or changed, lose their wires. Their guides stay: the incremental
+# global route writes new ones only for the nets it saw change, and on T5's routed top a net whose guides had
+# been cleared without that was left unrouted (130 nets).
 proc unroute_changed_nets {} {
   global masters places net_pins
   set count 0
@@ -82,17 +84,13 @@ proc unroute_changed_nets {} {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    $net clearGuides
     incr count
   }
   return $count
 }
 
-# Rebuffer chains left by earlier repairs (chains.tcl) go first, and their joined nets lose their wires and
-# guides, since the incremental global route stops (GRT-0703) on a net whose pins no longer meet its routing.
-remove_rebuffer_chains 4
-puts "ECO nets without their wires after the chains: [unroute_changed_nets]"
-
+# Rebuffer chains are removed at global route (grt.tcl). remove_buffers inside an incremental global route on a
+# routed database stops the router (GRT-0703), so here they are only counted.
 global_route -start_incremental
 
 # clock slew
@@ -128,6 +126,7 @@ puts "ECO clock buffers upsized: $clock_upsized"
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+count_rebuffer_chains 4
 
 # Only new and resized cells move: the others are locked around the legalizer.
 set locked {}
@@ -158,6 +157,10 @@ set_thread_count 12
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
   -verbose 1
+write_db $build/6_eco_routed.odb
+if {![design_is_routed -verbose]} {
+  error "eco.tcl: nets left unrouted, database in 6_eco_routed.odb"
+}
 antenna_rounds $reports
 fill_and_check
 report_design_area
