@@ -4,7 +4,8 @@ read_db $build_dir/5_1_grt.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints func
-set_thread_count 6
+# 10 threads, fixed, so that a run repeats
+set_thread_count 10
 
 # detailed route
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
