@@ -160,6 +160,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 878 buffers on nets over 400 um, 61% routed; SIGNOFF PASS (28 checks)
+   * - P11
+     - 6b6961e, flow of f5f09e2, clean checkout
+     - vlsu_part
+     - GDS, sign-off
+     - +0.473
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - repeats P10 through make alone (1,467,971 um); SIGNOFF PASS (28 checks)
    * - T5
      - 6b6961e, flow of 4d98f05, on P9's views
      - vlsu_top
@@ -205,4 +215,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T4, top from a clean checkout <t4-top-clean-build.rst>`_,
 `P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_,
 `P10, partition with long nets buffered <p10-partition-long-nets.rst>`_,
-`T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_.
+`T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_,
+`P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_.
