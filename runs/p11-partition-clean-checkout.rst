@@ -6,7 +6,7 @@ f5f09e2, whose partition scripts are those of P10 except that detailed routing r
 runs ``signoff run signoff/vlsu_part.toml --record`` on four threads. P10 had started from P8's clock tree database,
 so P11 is the first run that reaches P10's layout through make alone.
 
-The build took 63 minutes, from 11:42 to 12:45, most of it in detailed routing (17 iterations to no violation, six
+The build took 63 minutes, from 11:42 to 12:45, most of it in detailed routing (iterations 0 to 18 to no violation, six
 antenna nets repaired in one round). Sign-off took 1,918 s.
 
 Results
