@@ -106,12 +106,18 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 
 top-route: $(TOP_BUILD)/5_route.odb
 
+# The ECO stage is left out unless TOP_ECO=1: on run T6 its database read 577 drivers whose extracted wires do not
+# reach every pin. The route stage's database is then the final one.
+TOP_ECO ?= 0
+TOP_FINAL_TCL := $(TOP_FLOW)/$(if $(filter 1,$(TOP_ECO)),eco.tcl,final.tcl)
+
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_route.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route_slow.spef $(TOP_BUILD)/5_route_fast.spef $(TOP_TCL) $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC),$(PART_TIMING))
+	$(call top_inputs,$(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_route_slow.spef $(TOP_BUILD)/5_route_fast.spef $(TOP_TCL) $(TOP_FLOW)/finish.tcl $(TOP_FINAL_TCL) $(TOP_FLOW)/report.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_SDC),$(PART_TIMING))
 
 # routed timing of every mode, one corner a session, and the routed tree
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.inputs
-	$(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(TOP_BUILD)/6_eco.log; exit $${PIPESTATUS[0]}
+	set -o pipefail; $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FINAL_TCL) 2>&1 | tee $(TOP_BUILD)/6_$(basename $(notdir $(TOP_FINAL_TCL))).log
+	$(if $(filter 1,$(TOP_ECO)),,for suffix in "" _slow _fast; do cp $(TOP_BUILD)/5_route$$suffix.spef $(TOP_BUILD)/final$$suffix.spef; done)
 	for mode in func shift mbist; do \
 	  for corner in slow fast; do \
 	    MODE=$$mode CORNER=$$corner DATABASE=$@ SPEF=$(TOP_BUILD)/final_$$corner.spef $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/report.tcl \
