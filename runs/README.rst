@@ -180,6 +180,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 7,986,570 um of wire, 73%; setup repaired on global-route parasitics (estimate -0.63 ns there)
+   * - T6
+     - 6b6961e, flow of f5f09e2 and 153bdc2, on P11's views
+     - vlsu_top
+     - GDS; sign-off groups slack, electrical, clocks and ir
+     - -0.314
+     - -0.95
+     - +0.027
+     - 0
+     - 0
+     - 8,126,939 um of wire; setup misses on 14 endpoints at sign-off; the ECO trial's database was not taken
    * - B1
      - 8345487
      - testbench
@@ -216,4 +226,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P9, partition with delay cells on the SRAM inputs <p9-partition-macro-hold.rst>`_,
 `P10, partition with long nets buffered <p10-partition-long-nets.rst>`_,
 `T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_,
-`P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_.
+`P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_,
+`T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_.

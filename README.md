@@ -15,20 +15,20 @@ below them.
 
 ## Status
 
-The partition `vlsu_part` is signed off: run P10 (RTL of commit 6b6961e, flow of commit d12ecd8) ends SIGNOFF PASS
-with 28 checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and
-extra decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
+The partition `vlsu_part` is signed off: run P11 rebuilt it with make from an empty build folder (RTL of commit
+6b6961e, flow of commit f5f09e2) and repeated run P10's layout exactly, and sign-off ends SIGNOFF PASS with 28
+checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and extra
+decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
 utilization exceeds by one point (61.0%), as `signoff/pending` lists.
 
-The top `vlsu_top` is not signed off. Its last full sign-off is run T4, built from a clean checkout against the
-earlier partition P8: routed with no violation and streamed, DRC of the merged GDS passes with the main and extra
-decks, and LVS, gate-level simulation, equivalence and the rest pass, while setup misses by 2.57 ns on long crossbar
-nets into the partitions, with slew and capacitance misses on the same nets and clock slew over the limit on 7 pins
-at the typical corner, as `signoff/pending` lists. Flat timing across both levels fails for the same reasons. Run T5
-built the top against P9's views with setup repaired on global-route parasitics and routed it with no violation:
-the flow's reports read setup -0.621 ns (TNS -60.2 ns) and hold -0.005 ns, against T4's -1.737 ns; it has no
-sign-off run yet. The top is to be built again against P10's views.
+The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, routed it with no
+violation and streamed the merged GDS. Sign-off's slack, electrical, clocks and ir groups ran on it alone: setup
+misses by 0.314 ns on 14 endpoints through the request crossbar into the partitions (T4: 2.569 ns on 551), hold is
+met, 8 pins miss the slew limit and 3 the fanout limit, as `signoff/pending` lists. DRC, LVS and the other groups
+were last run on T4, where they passed. An ECO stage on the routed database (`TOP_ECO=1`) was tried on T6 and made
+timing worse, with 577 drivers whose extracted wires do not reach every pin, so the route stage's database is the
+final one.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -49,15 +49,15 @@ sign-off run yet. The top is to be built again against P10's views.
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.53% | T4, 6b6961e |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T6, 153bdc2 |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 20.1% (Metal1 rail), 13.7% on TopMetal2 | T4, 6b6961e |
-| top setup and hold, clock tree | no violation | setup -0.25 ns (TNS -2.25 ns), hold +0.08 ns | T4, 6b6961e |
-| top setup and hold, global route | no violation | setup -6.08 ns (TNS -126.9 ns) with global-route parasitics, -0.609 ns with placement parasitics; hold +0.01 ns | T4, 6b6961e |
-| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,069,178 um | T4, 6b6961e |
-| top setup and hold, routed | no violation | setup -1.737 ns (TNS -49.5 ns), hold +0.011 ns (flow's reports) | T4, 6b6961e |
+| top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, f5f09e2 |
+| top setup and hold, global route | no violation | setup -0.11 ns (TNS -0.28 ns), hold +0.05 ns, global-route parasitics at the corners' scale | T6, f5f09e2 |
+| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,126,939 um | T6, f5f09e2 |
+| top setup and hold, routed | no violation | setup -0.314 ns (TNS -0.95 ns) on 14 endpoints, hold met (sign-off's slack group) | T6, 153bdc2 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | slack (setup -2.569 ns, 551 endpoints), electrical (28 slew, 8 capacitance) and clocks (clock slew 163 ps at typical on 7 pins) fail; DRC (main and extra decks, run alone), LVS, gatesim, equiv, rtl, structure, crossings, macros, antenna, IR and the rest pass | T4 on P8, 6b6961e |
-| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T4 |
+| top sign-off | SIGNOFF PASS | T6 groups alone: slack (setup -0.314 ns, 14 endpoints), electrical (8 slew, 3 fanout) and clocks (366.6 ps at typical on 1 pin) open, IR passes; the other groups were last run on T4, where DRC (main and extra decks), LVS, gatesim, equiv and the rest passed | T6 on P11, 153bdc2 |
+| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T6 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
 and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
