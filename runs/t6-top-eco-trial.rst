@@ -197,7 +197,8 @@ signoff-scripts`` names, with the final netlists given):
      - the partition fails on utilization (61.0%), as in P10
    * - supply electromigration of the top at 1.25 times the workload's currents (``make em-check-top`` on the
        ir group's currents)
-     - EM_RESULT
+     - pass, worst 25.1% of the LEF's DC limit on a Metal1 rail (VSS, in the strip), TopMetal2 14.3% at the north
+       taps, the partitions' TopMetal1 pins 4.9%, vias at most 4.3%
 
 The faulty-macro run, the four-state self-test and the flat-timing self-test ran on the ECO trial's netlists of the
 same session and gave their expected failures (macro 11 reported, the unknown ``vec_cmd_ready`` found, every broken

@@ -50,7 +50,7 @@ final one.
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
 | top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T6, 153bdc2 |
-| top supply electromigration | 60% of the LEF DC limit at 1.25x | 20.1% (Metal1 rail), 13.7% on TopMetal2 | T4, 6b6961e |
+| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.1% (Metal1 rail), 14.3% on TopMetal2 | T6, 153bdc2 |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, f5f09e2 |
 | top setup and hold, global route | no violation | setup -0.11 ns (TNS -0.28 ns), hold +0.05 ns, global-route parasitics at the corners' scale | T6, f5f09e2 |
 | top detailed routing | no violation | 0 violations, 0 antenna nets, 8,126,939 um | T6, f5f09e2 |
