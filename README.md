@@ -86,7 +86,7 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make part-place` | partition: synthesis, floorplan, power grid, placement, timing reports |
 | `make part-views` | partition: clock tree, routing, GDS and the views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-place` | top: synthesis, floorplan, power grid, placement, timing reports, floorplan check |
-| `make top-gds` | top: clock tree, global and detailed routing, an ECO on the routed database, and GDS merged with the partition's GDS |
+| `make top-gds` | top: clock tree, global and detailed routing, the final database, and GDS merged with the partition's GDS; `TOP_ECO=1` puts the routed ECO stage (`flow/vlsu_top/eco.tcl`) in front of the final database |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
