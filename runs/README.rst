@@ -161,7 +161,7 @@ run reaches global and detailed routing.
      - 0
      - 878 buffers on nets over 400 um, 61% routed; SIGNOFF PASS (28 checks)
    * - P11
-     - 6b6961e, flow of f5f09e2, clean checkout
+     - 6b6961e, flow of c867eae, clean checkout
      - vlsu_part
      - GDS, sign-off
      - +0.473
@@ -181,7 +181,7 @@ run reaches global and detailed routing.
      - 0
      - 7,986,570 um of wire, 73%; setup repaired on global-route parasitics (estimate -0.63 ns there)
    * - T6
-     - 6b6961e, flow of f5f09e2 and 153bdc2, on P11's views
+     - 6b6961e, flow of c867eae and 153bdc2, on P11's views
      - vlsu_top
      - GDS; sign-off groups slack, electrical, clocks and ir
      - -0.314

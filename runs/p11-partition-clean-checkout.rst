@@ -2,7 +2,7 @@ P11: partition from a clean checkout with the current flow
 ==========================================================
 
 P11 builds the partition from an empty build folder with ``make part-views`` (RTL of commit 6b6961e, flow of commit
-f5f09e2, whose partition scripts are those of P10 except that detailed routing runs on 10 threads instead of 6), then
+c867eae, whose partition scripts are those of P10 except that detailed routing runs on 10 threads instead of 6), then
 runs ``signoff run signoff/vlsu_part.toml --record`` on four threads. P10 had started from P8's clock tree database,
 so P11 is the first run that reaches P10's layout through make alone.
 

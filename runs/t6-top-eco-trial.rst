@@ -2,7 +2,7 @@ T6: top with corner parasitics and slew repair at global route, and an ECO trial
 ================================================================================
 
 T6 builds the top from synthesis against the views of partition run P11 (identical to P10's), with ``make top-gds``
-in the working checkout (RTL of commit 6b6961e, flow of commit f5f09e2), from an empty build folder. The ECO stage
+in the working checkout (RTL of commit 6b6961e, flow of commit c867eae), from an empty build folder. The ECO stage
 that followed routing made timing worse and left nets whose extracted wires do not reach their pins, so the final
 database of T6 is the route stage's (``make top-gds`` with the flow of commit 153bdc2, which leaves the ECO out
 unless ``TOP_ECO=1``).

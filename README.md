@@ -16,7 +16,7 @@ below them.
 ## Status
 
 The partition `vlsu_part` is signed off: run P11 rebuilt it with make from an empty build folder (RTL of commit
-6b6961e, flow of commit f5f09e2) and repeated run P10's layout exactly, and sign-off ends SIGNOFF PASS with 28
+6b6961e, flow of commit c867eae) and repeated run P10's layout exactly, and sign-off ends SIGNOFF PASS with 28
 checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and extra
 decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
@@ -51,9 +51,9 @@ final one.
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
 | top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T6, 153bdc2 |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.1% (Metal1 rail), 14.3% on TopMetal2 | T6, 153bdc2 |
-| top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, f5f09e2 |
-| top setup and hold, global route | no violation | setup -0.11 ns (TNS -0.28 ns), hold +0.05 ns, global-route parasitics at the corners' scale | T6, f5f09e2 |
-| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,126,939 um | T6, f5f09e2 |
+| top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
+| top setup and hold, global route | no violation | setup -0.11 ns (TNS -0.28 ns), hold +0.05 ns, global-route parasitics at the corners' scale | T6, c867eae |
+| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,126,939 um | T6, c867eae |
 | top setup and hold, routed | no violation | setup -0.314 ns (TNS -0.95 ns) on 14 endpoints, hold met (sign-off's slack group) | T6, 153bdc2 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
 | top sign-off | SIGNOFF PASS | T6 groups alone: slack (setup -0.314 ns, 14 endpoints), electrical (8 slew, 3 fanout) and clocks (366.6 ps at typical on 1 pin) open, IR passes; the other groups were last run on T4, where DRC (main and extra decks), LVS, gatesim, equiv and the rest passed | T6 on P11, 153bdc2 |
