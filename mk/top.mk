@@ -106,8 +106,8 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 
 top-route: $(TOP_BUILD)/5_route.odb
 
-# The ECO stage is left out unless TOP_ECO=1: on run T6 its database read 577 drivers whose extracted wires do not
-# reach every pin. The route stage's database is then the final one.
+# The ECO stage is left out unless TOP_ECO=1: on run T6 its detailed route left 577 untouched nets open (a wire
+# segment replaced by a point of zero length, 568 of them on the trunk rule). The route stage's database is then the final one.
 TOP_ECO ?= 0
 TOP_FINAL_TCL := $(TOP_FLOW)/$(if $(filter 1,$(TOP_ECO)),eco.tcl,final.tcl)
 

@@ -111,9 +111,19 @@ after the ECO, because several trunk nets were timed on pin capacitance alone (`
 0.029 pF before, 0.000 pF after; the clock input ``clk``: 0.189 pF before, 0.037 pF after). Both databases hold wires
 on the trunk rule for these nets, the cells did not move or flip, and a fresh extraction of the ECO's database in a
 session of its own gave the same 577 drivers, so the wires that the ECO's router left on these nets do not reach all
-their pins as the extractor sees them. Whether these are opens was not checked: an LVS run on that database was
-stopped when the final database was replaced. The ECO stage therefore stays out of the default flow
-(``TOP_ECO=0``) until this is found; its database and reports were kept outside the repository.
+their pins as the extractor sees them. An LVS run on that database was stopped when the final database was
+replaced. The ECO stage therefore stays out of the default flow (``TOP_ECO=0``); its database and reports were kept
+outside the repository.
+
+Cause, found afterwards by reading both databases' DEF: the ECO's detailed route rewrote nets that the ECO did not
+touch, and on 577 nets it left a wire of zero length where a segment had been, so these nets are open. On
+``clknet_1_1_2_clk_regs`` the route stage's wiring runs from the driver's pin up to Metal3 at (2987.52, 471.66) and
+along Metal3 to the via up to Metal4 at x = 3031.2; after the ECO the pin access moved to x = 2988.00, the Metal3
+segment is gone and a Metal3 point remains at (2988.00, 471.66), so nothing joins the pin to the rest of the net
+(191.05 um of wire before, 147.37 um after). A count of the DEF's point wires (a script in the diagnosis folder,
+outside the repository) gives 0 nets on the route stage's database and 577 on the ECO's, 568 of them on the trunk
+rule, which equals the 577 drivers that the extractor reports. These are opens the router left, not an extraction
+fault. The router's own check reported no violation. The stage stays out of the default flow.
 
 On the ECO's database the own checks that had started gave: memory BIST pass in 10,265 cycles, the faulty macro
 found, the four-state check pass, the trunk-rule check fail on one net

@@ -167,7 +167,13 @@ report_design_area
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build/6_eco.odb
-write_db $build/final.odb
 write_def $build/final.def
+# A routing statement with one point and no via marks a dropped segment: the ECO trial on T6 left 577 nets open so.
+if {[catch {exec python3 scripts/point_wires.py $build/final.def} report]} {
+  puts $report
+  error "open nets in $build/final.def"
+}
+puts $report
+write_db $build/final.odb
 write_verilog $build/final.v
 extract_corners $build/final
