@@ -50,6 +50,78 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# registers on the tree's upper levels
+# The tree builder can hang a register on a net that also feeds clock buffers. In T6 it hung
+# u_error_collect.event_double[8] on clknet_5_25_1_clk_regs, 540 um from its level-5 buffer and 1.9 mm of routed
+# net in all, and its clock pin read 366.6 ps of slew at the typical corner against sign-off's 150 ps. A register
+# further than 250 um from the driver of such a net moves to the nearest leaf net of the same tree with fewer than
+# eight loads, where its neighbours are clocked.
+proc tree_suffix {inst_name} {
+  regsub {^clkbuf_(leaf_)?[0-9_]+(_f_|__f_|_)?} $inst_name {} suffix
+  return $suffix
+}
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      lappend leaf_nets [list $net [tree_suffix [[$iterm getInst] getName]] $iterm]
+    }
+  }
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate4sd3)_} [$master getName]]} {
+      incr buffers
+    } elseif {![$master isBlock] && ![string match sg13g2_dl* [$master getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || !$buffers || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set suffix [tree_suffix [[$driver getInst] getName]]
+  lassign [$driver getAvgXY] found dx dy
+  foreach reg $registers {
+    lassign [$reg getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) <= 250000} continue
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net leaf_suffix leaf_driver
+      if {$leaf_suffix ne $suffix || [llength [clock_loads $leaf_net]] >= 8} continue
+      lassign [$leaf_driver getAvgXY] found lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "register [[$reg getInst] getName] stays on [$net getName]: no leaf net of its tree has room"
+      continue
+    }
+    $reg disconnect
+    $reg connect $best
+    incr moved
+    puts "register [[$reg getInst] getName] moved from [$net getName] to [$best getName], [expr {$best_distance / 1000}] um from its driver"
+  }
+}
+puts "registers moved off the tree's upper levels: $moved"
+
 # trunk rule
 # Every clock net that reaches no register or latch is a trunk above the last buffer level. Nets into the
 # partitions' clock pins count as trunks, because the partitions' own buffers lie below them. Trunks get
@@ -98,8 +170,13 @@ set_global_routing_layer_adjustment TopMetal1 0.15
 # 0.18 pF wire on an o21ai_1 in the load buffer's completion path (2.1 ns of delay). The margins are applied
 # on placement parasitics ahead of routing, because after global routing every repair reroutes its nets
 # incrementally, and 50% margins there had not finished one pass in 30 minutes.
+# test_mode is held at 0 in the functional constraints, and the resizer leaves a constant net alone: in T6 it
+# ran unbuffered from its port over 3.6 mm to the four partitions (4,979 um routed, 1.02 pF), with 3.42 ns of
+# slew at sign-off against 2.507 ns. It is released for the design-rule repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 50 -cap_margin 50
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # global route
@@ -149,6 +226,36 @@ global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# design rules and setup on global-route parasitics
+# The repairs above reroute their nets, and some of the new routes detour round the crowded strip under the
+# partitions. In T6 net41229 (bist_addr[5] into u_part1, 502 um between its pins) was routed over 5,539 um and
+# read 3.27 ns of slew, and the setup path into u_part3/req_wstrb[13] lost 0.59 ns on a 2,312 um route of a
+# 1,082 um net; sign-off read -0.314 ns where this stage had read -0.11 ns. The global routes are now in the
+# parasitics, so each repair sees the detours. Slew is held to 1.5 ns in this pass so that only such nets are
+# repaired, and the repair also splits nets over the fanout limit (the timer counts the partition pin diodes as
+# loads, sign-off does not).
+puts "late repairs start [clock format [clock seconds] -format %H:%M:%S]"
+set_max_transition 1.5 [current_design]
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_drv.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+puts "late setup repair start [clock format [clock seconds] -format %H:%M:%S]"
+repair_timing -setup -setup_margin 0.2 -repair_tns 10 -skip_last_gasp -verbose
+global_route -start_incremental
+remove_rebuffer_chains 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_setup.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+puts "hold repair start [clock format [clock seconds] -format %H:%M:%S]"
 repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
 detailed_placement
