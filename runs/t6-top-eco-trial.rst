@@ -183,6 +183,35 @@ The slew misses at the slow corner sit on the ``test_mode`` net and the crossbar
 fanout misses on buffers that global-route repair inserted. The setup misses are the request crossbar's paths into
 ``u_part3``, by 0.31 ns at most.
 
+Full sign-off on T6
+-------------------
+
+``signoff run signoff/vlsu_top.toml --record -j 4`` then ran every group on the same final database and GDS (commit
+d9b9191's working checkout, whose sign-off configuration and constraints equal those of the T6 build), from 17:41 to
+20:41 while run T7 used the other cores. The verdict is SIGNOFF OPEN: 27 groups pass, and the three that fail
+(slack, electrical, clocks) fail only on the items that ``signoff/pending`` lists, with the same figures as the
+groups' run above. DRC with the kit's main and extra decks took 10,202 s and passed; LVS, gate-level simulation,
+equivalence, coverage and mutants passed. ``runs/signoff.csv`` holds its 23 figures.
+
+::
+
+    PASS  lock, design, size, structure, placement, antenna, crossings, grid, equiv, macros, coverage,
+          parasitics, corners, power, lvs (2036 s), routing (2867 s), ir, bench, exceptions, constrained, sdc,
+          rtl, gatesim (6414 s), mutants (7446 s), drc (10202 s), levels, goals
+    OPEN  electrical   13 of 28 items passed
+    OPEN  slack        61 of 63 items passed
+    OPEN  clocks       30 of 33 items passed
+    N/A   frozen, rebuilt, faults, record
+    SIGNOFF OPEN vlsu_top (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen,
+    rebuilt, faults, record
+
+Notes that the run printed and that leave something out: DRC did not check density; the partitions are black boxes
+in DRC and LVS (passed in their own run, P11); the antenna check could not look into the partitions' inputs, whose
+abstract has no ANTENNAGATEAREA; the equivalence check compared only with scan_en, test_mode and the partitions'
+scan inputs at 0, and not the eight scan outputs; coverage left out 3 of 579 points with their reasons; two mutants
+survived (``u_mbist.op_write`` stuck at 1 in the logic of ``bist_ren``, and ``u_part2.u_bank0.u_check.bm[0]``
+inverted at the macro's mask pin) within the group's bar.
+
 Own checks on T6 and P11
 ------------------------
 
