@@ -186,8 +186,8 @@ fanout misses on buffers that global-route repair inserted. The setup misses are
 Full sign-off on T6
 -------------------
 
-``signoff run signoff/vlsu_top.toml --record -j 4`` then ran every group on the same final database and GDS (commit
-d9b9191's working checkout, whose sign-off configuration and constraints equal those of the T6 build), from 17:41 to
+``signoff run signoff/vlsu_top.toml --record -j 4`` then ran every group on the same final database and GDS (checkout at
+commit c981c6b, whose sign-off configuration and constraints are those of the T6 build), from 17:41 to
 20:41 while run T7 used the other cores. The verdict is SIGNOFF OPEN: 27 groups pass, and the three that fail
 (slack, electrical, clocks) fail only on the items that ``signoff/pending`` lists, with the same figures as the
 groups' run above. DRC with the kit's main and extra decks took 10,202 s and passed; LVS, gate-level simulation,
