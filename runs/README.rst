@@ -189,7 +189,17 @@ run reaches global and detailed routing.
      - +0.027
      - 0
      - 0
-     - 8,126,939 um of wire; setup misses on 14 endpoints at sign-off; the ECO trial's database was not taken
+     - 8,126,939 um of wire; setup misses on 14 endpoints at sign-off; full sign-off SIGNOFF OPEN (27 groups pass, DRC 10,202 s); the ECO trial's database was not taken
+   * - T7
+     - 6b6961e, flow of e8d3b24 and d9b9191, on P11's views
+     - vlsu_top
+     - GDS; every sign-off group but drc, gatesim, mutants, bench, coverage and rtl
+     - -0.242
+     - -9.43
+     - +0.051
+     - 0
+     - 0
+     - 8,121,754 um of wire; slew, fanout and clock slew met; setup misses on 93 endpoints of the response network
    * - B1
      - 8345487
      - testbench
@@ -227,4 +237,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P10, partition with long nets buffered <p10-partition-long-nets.rst>`_,
 `T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_,
 `P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_,
-`T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_.
+`T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_,
+`T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_.

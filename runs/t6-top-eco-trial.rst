@@ -120,9 +120,11 @@ touch, and on 577 nets it left a wire of zero length where a segment had been, s
 ``clknet_1_1_2_clk_regs`` the route stage's wiring runs from the driver's pin up to Metal3 at (2987.52, 471.66) and
 along Metal3 to the via up to Metal4 at x = 3031.2; after the ECO the pin access moved to x = 2988.00, the Metal3
 segment is gone and a Metal3 point remains at (2988.00, 471.66), so nothing joins the pin to the rest of the net
-(191.05 um of wire before, 147.37 um after). A count of the DEF's point wires (a script in the diagnosis folder,
-outside the repository) gives 0 nets on the route stage's database and 577 on the ECO's, 568 of them on the trunk
-rule, which equals the 577 drivers that the extractor reports. These are opens the router left, not an extraction
+(191.05 um of wire before, 147.37 um after). A count of the DEF's point wires (``scripts/point_wires.py``, written then) gives 0 of
+57,938 nets on the route stage's database and 577 of 58,092 on the ECO's, 568 of them on the trunk rule, which equals
+the 577 drivers that the extractor reports. The final stage (``flow/vlsu_top/final.tcl``) now runs that count on
+final.def before it writes final.odb: run on a copy of the ECO's database in place of the route stage's, it stopped
+with "open nets" and wrote no final.odb; on T6's route-stage database it passed. These are opens the router left, not an extraction
 fault. The router's own check reported no violation. The stage stays out of the default flow.
 
 On the ECO's database the own checks that had started gave: memory BIST pass in 10,265 cycles, the faulty macro
@@ -245,7 +247,7 @@ copy rejected). The scan shift simulations through the top's eight chains (``mak
 ran on the ECO trial's netlist, whose chains are those of the route stage. Both passed: eight chains of 2,974 to 2,977
 stages with 0 wrong and 0 unknown bits, and the self-test found its cut in chain 5.
 
-.. image:: pictures/vlsu_top_routed.png
+.. image:: pictures/vlsu_top_routed_t6.png
 
 The picture shows T6's routed top on Metal2 to TopMetal2 (``scripts/layout_picture.py``, top-cell wires only): the
 four partitions along the north edge under the top's TopMetal2 straps, and the crossbar strip below them, where the

@@ -22,13 +22,15 @@ decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own ch
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
 utilization exceeds by one point (61.0%), as `signoff/pending` lists.
 
-The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, routed it with no
-violation and streamed the merged GDS. Sign-off's slack, electrical, clocks and ir groups ran on it alone: setup
-misses by 0.314 ns on 14 endpoints through the request crossbar into the partitions (T4: 2.569 ns on 551), hold is
-met, 8 pins miss the slew limit and 3 the fanout limit, as `signoff/pending` lists. DRC, LVS and the other groups
-were last run on T4, where they passed. An ECO stage on the routed database (`TOP_ECO=1`) was tried on T6 and made
-timing worse, with 577 drivers whose extracted wires do not reach every pin, so the route stage's database is the
-final one.
+The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, and sign-off ran
+every group on it: SIGNOFF OPEN, with 27 groups passing (DRC with the kit's main and extra decks, LVS, gate-level
+simulation, equivalence, coverage, mutants among them) and slack, electrical and clocks open on the items that
+`signoff/pending` listed. Run T7 then repaired design rules and setup once more on global-route parasitics, from
+T6's clock tree database. It meets every slew, capacitance, fanout and clock-slew limit, and LVS passes, but setup
+misses by 0.242 ns on 93 endpoints of the response network (T6: 0.314 ns on 14 of the request crossbar), as
+`signoff/pending` lists. DRC, gate-level simulation and mutants were not run on T7. T7's route-stage database is
+the final one: the ECO stage (`TOP_ECO=1`) left 577 untouched nets open in its trial on T6, and the final stage now
+stops on any open net in the DEF (`scripts/point_wires.py`).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -49,15 +51,15 @@ final one.
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T6, 153bdc2 |
-| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.1% (Metal1 rail), 14.3% on TopMetal2 | T6, 153bdc2 |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T7, e8d3b24 |
+| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.3% (Metal1 rail), 14.3% on TopMetal2 | T7, e8d3b24 |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
-| top setup and hold, global route | no violation | setup -0.11 ns (TNS -0.28 ns), hold +0.05 ns, global-route parasitics at the corners' scale | T6, c867eae |
-| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,126,939 um | T6, c867eae |
-| top setup and hold, routed | no violation | setup -0.314 ns (TNS -0.95 ns) on 14 endpoints, hold met (sign-off's slack group) | T6, 153bdc2 |
+| top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
+| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,121,754 um | T7, e8d3b24 |
+| top setup and hold, routed | no violation | setup -0.242 ns (TNS -9.43 ns) on 93 endpoints, hold met (sign-off's slack group) | T7, e8d3b24 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | T6 groups alone: slack (setup -0.314 ns, 14 endpoints), electrical (8 slew, 3 fanout) and clocks (366.6 ps at typical on 1 pin) open, IR passes; the other groups were last run on T4, where DRC (main and extra decks), LVS, gatesim, equiv and the rest passed | T6 on P11, 153bdc2 |
-| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T6 and P11 |
+| top sign-off | SIGNOFF PASS | T6 full run: SIGNOFF OPEN, 27 groups pass (DRC, LVS, gatesim, equiv, mutants among them), slack, electrical and clocks open. T7 groups without drc, gatesim, mutants, bench, coverage and rtl: only slack misses (setup -0.242 ns, 93 endpoints); LVS passes | T6 at c981c6b, T7 at e8d3b24 |
+| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
 and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
@@ -101,7 +103,8 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `bash .ci/run` | what CI runs |
 
 Each of the project's own checks has a target ending in `-selftest` (or `mbist-sim-fault`) that shows it failing on
-a bad input.
+a bad input. The open-net count that the top's final stage runs on its DEF (`scripts/point_wires.py`) has no
+such target; it was seen to stop the final stage on the ECO trial's database of run T6.
 
 Build results go to `build/`. Each stage reruns only when the content of its inputs changes.
 
