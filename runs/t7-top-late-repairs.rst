@@ -68,11 +68,12 @@ Results
      - 0.522; the partitions' clock pins -0.218 to +0.307 against the registers' mean
 
 The setup misses moved from the request crossbar to the response network. T7's worst path, ``u_part3/rsp_tag[22]``
-into ``u_load_buffer.count[3]``, runs through the same cells as in T6, where it had -0.019 ns. The difference is
-the net behind ``place29484`` (``sg13g2_buf_16``): 911 um of route in T7 and 909 um in T6, but 0.601 ns of delay
-against 0.321 ns, at less capacitance (0.199 against 0.233 pF), so the router put it on more resistive layers. The
-stage's estimate from global routes does not see that, and its last setup repair read +0.10 ns. Long nets of the
-response and request networks need their layers chosen, or a larger margin at global route; neither was tried.
+into ``u_load_buffer.count[3]``, runs through the same cells as in T6, where it had -0.019 ns. The largest difference is
+on ``net29485``, from ``place29485`` to ``place29484`` (both ``sg13g2_buf_16``), 961 um between its pins: routed over
+1,541 um in T7 and 969 um in T6, which puts 0.601 ns on the ``place29484`` line of the path against 0.321 ns. The
+detour came with the final routes, after the stage's last timing estimate (+0.10 ns). Long nets of the response and
+request networks need a margin at global route that covers such detours, or their layers and routes held; neither
+was tried.
 
 Sign-off groups on T7
 ---------------------
