@@ -193,7 +193,7 @@ run reaches global and detailed routing.
    * - T7
      - 6b6961e, flow of e8d3b24 and d9b9191, on P11's views
      - vlsu_top
-     - GDS; every sign-off group but drc, gatesim, mutants, bench, coverage and rtl
+     - GDS; every sign-off group but drc, mutants, bench, coverage and rtl
      - -0.242
      - -9.43
      - +0.051

@@ -80,8 +80,10 @@ Sign-off groups on T7
 
 ``signoff run signoff/vlsu_top.toml --only`` with every group except drc, gatesim, mutants, bench, coverage and rtl,
 at commit b55203c's sign-off configuration, ``-j 6``. The groups left out judge the RTL and the bench, unchanged
-since T6's full run, or take hours (DRC 10,202 s and gate-level simulation 6,414 s on T6); T6's full run passed them
-all. The verdict is therefore SIGNOFF PARTIAL.
+since T6's full run, or took hours in T6's full run (DRC 10,202 s, gate-level simulation 6,414 s); T6's full run
+passed them all. Gate-level simulation then ran on T7's netlist in a run of its own (``--only gatesim``, 212 s) and
+passed. A run with ``--only`` ends SIGNOFF PARTIAL at best; this one printed SIGNOFF FAIL because two rows of
+``signoff/pending`` had nothing left to hold, as below.
 
 ::
 
@@ -128,7 +130,10 @@ clock pin reads 133.9 ps at typical against 150 ps. The two rows are removed fro
    * - LVS, routing, antennas, equivalence
      - pass
      - pass
-   * - DRC, gate-level simulation, mutants, bench, coverage
+   * - gate-level simulation (``--only gatesim``, a run of its own, 212 s)
+     - pass
+     - pass, 24 of 24 items
+   * - DRC, mutants, bench, coverage
      - pass
      - not run on T7
 
@@ -170,4 +175,4 @@ Open after T7
   than the global-route estimate. Not tried: layer ranges for long nets, a larger setup margin at global route, or
   an ECO on the routed database. The ECO stage itself leaves untouched nets open (T6 record), so it cannot serve
   until its detailed route keeps other nets' wires.
-* DRC, gate-level simulation and mutants were not run on T7's database and netlist.
+* DRC (10,202 s on T6) and mutants were not run on T7's GDS and netlist.

@@ -28,7 +28,7 @@ simulation, equivalence, coverage, mutants among them) and slack, electrical and
 `signoff/pending` listed. Run T7 then repaired design rules and setup once more on global-route parasitics, from
 T6's clock tree database. It meets every slew, capacitance, fanout and clock-slew limit, and LVS passes, but setup
 misses by 0.242 ns on 93 endpoints of the response network (T6: 0.314 ns on 14 of the request crossbar), as
-`signoff/pending` lists. DRC, gate-level simulation and mutants were not run on T7. T7's route-stage database is
+`signoff/pending` lists. Gate-level simulation passes on T7's netlist; DRC and mutants were not run on T7. T7's route-stage database is
 the final one: the ECO stage (`TOP_ECO=1`) left 577 untouched nets open in its trial on T6, and the final stage now
 stops on any open net in the DEF (`scripts/point_wires.py`).
 
@@ -58,7 +58,7 @@ stops on any open net in the DEF (`scripts/point_wires.py`).
 | top detailed routing | no violation | 0 violations, 0 antenna nets, 8,121,754 um | T7, e8d3b24 |
 | top setup and hold, routed | no violation | setup -0.242 ns (TNS -9.43 ns) on 93 endpoints, hold met (sign-off's slack group) | T7, e8d3b24 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | T6 full run: SIGNOFF OPEN, 27 groups pass (DRC, LVS, gatesim, equiv, mutants among them), slack, electrical and clocks open. T7 groups without drc, gatesim, mutants, bench, coverage and rtl: only slack misses (setup -0.242 ns, 93 endpoints); LVS passes | T6 at c981c6b, T7 at e8d3b24 |
+| top sign-off | SIGNOFF PASS | T6 full run: SIGNOFF OPEN, 27 groups pass (DRC, LVS, gatesim, equiv, mutants among them), slack, electrical and clocks open. T7 groups without drc, mutants, bench, coverage and rtl: only slack misses (setup -0.242 ns, 93 endpoints); LVS and gatesim pass | T6 at c981c6b, T7 at e8d3b24 |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
