@@ -168,6 +168,9 @@ failure there.
 
 The picture shows T7's routed top on Metal2 to TopMetal2 (``scripts/layout_picture.py``, top-cell wires only).
 
+CI (``bash .ci/run``) ran in a fresh clone at commit 3e630cb with an empty HOME while these checks ran: 10 of 10
+steps pass.
+
 Open after T7
 -------------
 
