@@ -161,8 +161,10 @@ Own checks on T7
      - pass, worst 25.3% of the LEF's DC limit on a Metal1 rail (VSS), TopMetal2 14.3%, the partitions' TopMetal1 pins
        4.9%, vias at most 1.0%
 
-The self-tests of these scripts were not run again on T7; they ran on T6's session and each gave its expected
-failure there.
+Two self-tests ran again on T7's netlists: ``make top-scan-sim-selftest`` found its cut in chain 5 (``top scan shift:
+FAIL on 1 chains``, then ``selftest: PASS``), and ``make flat-timing-selftest`` rejected every broken copy (tight,
+hold, missing SPEF, unmatched, unlinked, unannotated, lost) and passed the clean one. The faulty-macro BIST run and
+the four-state self-test were not run again on T7; they gave their expected failures in T6's session.
 
 .. image:: pictures/vlsu_top_routed.png
 
