@@ -4,7 +4,7 @@ TOP_ORFS := $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/vlsu_top/base
 TOP_RTL := $(filter-out rtl/vlsu_part.sv,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 TOP_SDC := $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/mbist.sdc
-TOP_TCL := $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/chains.tcl
+TOP_TCL := $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/chains.tcl
 TOP_OPENROAD := openroad -exit -no_splash -no_init -threads 4
 TOP_CHECK := $(TOP_OPENROAD) -python scripts/check_floorplan.py
 
