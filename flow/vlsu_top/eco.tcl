@@ -1,8 +1,8 @@
 # ECO on the routed top
 # Sign-off times the routed layout on its own extraction at each corner; the route stage's parasitics are scaled
 # to those corners (rc.tcl). This stage repairs what those parasitics show (slew and capacitance, setup, then
-# hold), moves only new and resized cells, removes the wires of every net whose pins changed or moved, and routes
-# those nets again. It then writes the final database and its parasitics.
+# hold), moves only new and resized cells, gives new guides to every net whose pins changed or moved, and routes
+# every net again. It then writes the final database and its parasitics.
 source $::env(TOP_FLOW)/checks.tcl
 source $::env(TOP_FLOW)/libraries.tcl
 source $::env(TOP_FLOW)/rc.tcl
@@ -23,7 +23,11 @@ set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 
 # Nets that the repair changes are estimated from the corners' wire values; the rest keep their extraction.
+# The placement estimate is made first so that the resizer has a source for the nets it changes: without one,
+# T6's trial estimated them by wire-load models with no wire (EST-0027) and took one resized cell for the repair
+# of a -0.314 ns path that then read -0.612 ns once routed.
 corner_rc
+estimate_parasitics -placement
 read_spef -corner slow $build/5_route_slow.spef
 read_spef -corner fast $build/5_route_fast.spef
 
@@ -59,10 +63,10 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [net_pins $net]
 }
 
-# Nets whose pins changed, or whose cells moved or changed, lose their wires. Their guides stay: the incremental
-# global route writes new ones only for the nets it saw change, and on T5's routed top a net whose guides had
-# been cleared without that was left unrouted (130 nets).
-proc unroute_changed_nets {} {
+# Nets whose pins changed, or whose cells moved or changed, are counted; the incremental global route gives them
+# new guides. Every other net keeps its guides: on T5's routed top a net whose guides had been cleared was left
+# unrouted (130 nets).
+proc changed_nets {} {
   global masters places net_pins
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -80,11 +84,24 @@ proc unroute_changed_nets {} {
       }
     }
     if {!$redo} continue
+    incr count
+  }
+  return $count
+}
+
+# Every signal and clock net loses its wires, and the detailed route routes them all again along their guides.
+# In T6's trial, which removed the changed nets' wires alone, the router rewrote 577 nets that the ECO had not
+# touched and left a point of zero length where a segment had been (568 of them on the trunk rule), so those
+# nets were open.
+proc unroute_all_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+      incr count
     }
-    incr count
   }
   return $count
 }
@@ -124,7 +141,9 @@ foreach name $clock_nets {
 puts "ECO clock buffers upsized: $clock_upsized"
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_last_gasp -verbose
+# A resized driver's net loses its extraction for the placement estimate, which does not see its detour: hence
+# the margin.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 count_rebuffer_chains 4
 
@@ -149,7 +168,8 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-puts "ECO nets routed again: [unroute_changed_nets]"
+puts "ECO nets changed: [changed_nets]"
+puts "ECO nets unrouted: [unroute_all_nets]"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # 12 threads, fixed, so that a run repeats; the stage runs alone on the machine's 15 cores
