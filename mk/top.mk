@@ -14,7 +14,7 @@ PART_VIEWS ?= build/vlsu_part/views
 TOP_VIEWS_TARGET := $(if $(filter build/vlsu_part/views,$(PART_VIEWS)),part-abstract,)
 TOP_ENV := TOP_FLOW=$(TOP_FLOW) TOP_BUILD=$(TOP_BUILD) PART_VIEWS=$(abspath $(PART_VIEWS))
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-picture top-views check-floorplan \
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-gds top-fit-rc top-picture top-views check-floorplan \
   check-floorplan-part check-floorplan-top check-floorplan-selftest FORCE
 
 FORCE:
@@ -106,9 +106,11 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.inputs
 
 top-route: $(TOP_BUILD)/5_route.odb
 
-# The ECO stage is left out unless TOP_ECO=1: on run T6 its detailed route left 577 untouched nets open (a wire
-# segment replaced by a point of zero length, 568 of them on the trunk rule). The route stage's database is then the final one.
-TOP_ECO ?= 0
+# The ECO stage repairs the routed top on its own extraction and routes every net again along its guides: on
+# T7's route-stage database it took setup from -0.242 ns on 93 endpoints to -0.036 ns on one (run T7E). In T6's
+# trial, which rerouted only the changed nets, the router left 577 untouched nets open. With TOP_ECO=0 the route
+# stage's database is the final one.
+TOP_ECO ?= 1
 TOP_FINAL_TCL := $(TOP_FLOW)/$(if $(filter 1,$(TOP_ECO)),eco.tcl,final.tcl)
 
 $(TOP_BUILD)/eco.inputs: $(TOP_BUILD)/5_route.odb FORCE
@@ -155,6 +157,11 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.inputs
 	mv $(TOP_BUILD)/final_stream.gds $@
 
 top-gds: $(TOP_BUILD)/final.gds
+
+# The wire values that the top's estimates take (flow/vlsu_top/layer_rc.tcl) are fitted to a routed top's DEF and
+# nominal extraction. This target fits the built top again, into the build folder, to compare with them.
+top-fit-rc: $(TOP_BUILD)/final.odb
+	python3 scripts/fit_layer_rc.py $(TOP_BUILD)/final.def $(TOP_BUILD)/final.spef $(TOP_BUILD)/layer_rc.tcl
 
 runs/pictures/vlsu_top_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.py
 	printf '%s\n' 'read_db $(TOP_BUILD)/3_place.odb' 'write_def $(TOP_BUILD)/3_place.def' > $(TOP_BUILD)/write_def.tcl

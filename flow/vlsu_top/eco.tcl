@@ -22,14 +22,15 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set_false_path -hold -to [all_registers -clock ctl_clk -data_pins]
 
-# Nets that the repair changes are estimated from the corners' wire values; the rest keep their extraction.
-# The placement estimate is made first so that the resizer has a source for the nets it changes: without one,
-# T6's trial estimated them by wire-load models with no wire (EST-0027) and took one resized cell for the repair
-# of a -0.314 ns path that then read -0.612 ns once routed.
+# Nets that the repair changes are estimated with the layer values fitted to a routed top's extraction
+# (layer_rc.tcl, see rc.tcl); the stages before routing keep the platform's.
+set ::rc_fitted 1
 corner_rc
-estimate_parasitics -placement
-read_spef -corner slow $build/5_route_slow.spef
-read_spef -corner fast $build/5_route_fast.spef
+proc read_extraction {} {
+  read_spef -corner slow $::build/5_route_slow.spef
+  read_spef -corner fast $::build/5_route_fast.spef
+}
+read_extraction
 
 proc eco_report {when} {
   puts "ECO $when"
@@ -139,6 +140,14 @@ foreach name $clock_nets {
   }
 }
 puts "ECO clock buffers upsized: $clock_upsized"
+
+# Nets that the repair changes are estimated from the corners' wire values; the rest keep their extraction.
+# The placement estimate comes first so that the resizer has a source for the nets it changes: without one,
+# T6's trial estimated them by wire-load models with no wire (EST-0027) and took one resized cell for the repair
+# of a -0.314 ns path that then read -0.612 ns once routed. It follows the clock buffers' resizing, as the
+# resizer stops on nets changed after an estimate (EST-0104), and the extraction is then read again over it.
+estimate_parasitics -placement
+read_extraction
 
 repair_design -slew_margin 20 -cap_margin 20
 # A resized driver's net loses its extraction for the placement estimate, which does not see its detour: hence

@@ -252,13 +252,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_drv.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
-# The margin covers what the estimate still misses once the wires are extracted. On T7's global-route database,
-# with the fitted layer values of layer_rc.tcl, the worst setup path read 0.41 ns better than at sign-off: 0.30 ns
-# on the data path and 0.12 ns from the clock. The estimate gives the clock nets the signal wires' capacitance,
-# although the trunks are double-spaced: along the tree into u_load_buffer.count[3] each stage read 5 to 13 ps
-# slower than extracted, 0.235 ns in all against 0.117 ns into the partition's clock pin.
 puts "late setup repair start [clock format [clock seconds] -format %H:%M:%S]"
-repair_timing -setup -setup_margin 0.3 -repair_tns 10 -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 10 -skip_last_gasp -verbose
 global_route -start_incremental
 remove_rebuffer_chains 4
 detailed_placement

@@ -9,18 +9,29 @@
 # 37% of the signal wire, at 0.086 fF/um, where the extraction gives 0.205 fF/um, and the estimate at global
 # route took 6.40 ns for the data path of the worst setup path, u_part3/rsp_tag[22] into u_load_buffer.count[3],
 # where sign-off took 7.22 ns. layer_rc.tcl, written by scripts/fit_layer_rc.py from T7's routed DEF and nominal
-# extraction, replaces the layer and signal wire values after the platform's are read: on T7's global-route
-# database it gives 6.91 ns for that path. Clock wire values stay the platform's.
+# extraction, gives 6.91 ns for that path on T7's global-route database. The ECO stage, which sets
+# ::rc_fitted, reads it after the platform's values for the nets it changes. The stages before routing keep the
+# platform's values: in run T8, which took the fitted values in every stage, the first setup repair at global
+# route started from -2.18 ns and had reached -1.21 ns when the run was stopped about 20 minutes later. Clock wire values are the platform's.
 set rc_scale {slow 1.12 fast 0.88}
-set rc_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl [file join [file dirname [info script]] layer_rc.tcl]]
+set rc_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rc_layer_fit [file join [file dirname [info script]] layer_rc.tcl]
+if {![info exists ::rc_fitted]} {
+  set ::rc_fitted 0
+}
 
 # With a corner named, a session that times that corner alone gets its values for all.
 proc corner_rc {{only ""}} {
-  global rc_scale rc_files
+  global rc_scale rc_platform rc_layer_fit
+  set rc_files [list $rc_platform]
+  if {$::rc_fitted} {
+    lappend rc_files $rc_layer_fit
+  }
   if {$only ne "" && ![dict exists $rc_scale $only]} {
     error "corner_rc: no scale for corner $only"
   }
-  foreach path $rc_files minimum {7 5} {
+  foreach path $rc_files {
+    set minimum [expr {$path eq $rc_platform ? 7 : 5}]
     source $path
     set file [open $path]
     set lines [split [read $file] \n]
