@@ -16,6 +16,11 @@ read_checked_sdc $::env(TOP_FLOW)/func.sdc
 set reports $build/reports
 file mkdir $reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# No sg13g2_buf_1 either: the nets that this stage makes are estimated at placement, without the detours that
+# they then take. In run T7E, 20 of the 22 buffers that the design-rule repair inserted were sg13g2_buf_1 and two
+# of them missed at sign-off: fanout46257 drove 302.7 fF against 300 fF, and fanout46266 drove 0.164 pF with
+# 1.03 ns of slew on the one setup path left (-0.036 ns).
+set_dont_use sg13g2_buf_1
 
 # test controls and crossings as at global route (grt.tcl)
 unset_case_analysis [get_ports scan_en]
