@@ -95,7 +95,7 @@ The plan was reviewed twice before design work, against the requirements only. E
    * - S3
      - serious
      - Electromigration sign-off misses current that passes through the partitions' TopMetal1 straps, because the top's run sees a partition only at its pins.
-     - Open. The electromigration check is to run on one merged grid of the top and all four partitions; no such run exists yet. A bound from the separate runs (``signoff/pending``, row em_merged_grid): the top's runs T6 and T7 carry the partitions' TopMetal1 pins at 4.9% of the LEF limit, current passed through them included, and moving one partition's whole supply current (29.3 mW at 1.2 V in run P10, 30.5 mA at 1.25 times) into its narrowest TopMetal1 strap (4 um) adds at most 50.9%, so no partition strap exceeds 55.8% against the 60% allowed. The bound rests on reasoning over two runs, not on a merged run.
+     - Open. The electromigration check is to run on one merged grid of the top and all four partitions; no such run exists yet. A bound from the separate runs (``signoff/pending``, row em_merged_grid): the top's runs T6, T7 and T7E carry the partitions' TopMetal1 pins at 4.9% of the LEF limit, current passed through them included, and moving one partition's whole supply current (29.3 mW at 1.2 V in run P10, 30.5 mA at 1.25 times) into its narrowest TopMetal1 strap (4 um) adds at most 50.9%, so no partition strap exceeds 55.8% against the 60% allowed. The bound rests on reasoning over two runs, not on a merged run.
      - layout run of the merged-grid electromigration check, not run yet
    * - S4
      - serious

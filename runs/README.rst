@@ -200,6 +200,36 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 8,121,754 um of wire; slew, fanout and clock slew met; setup misses on 93 endpoints of the response network
+   * - T8
+     - 6b6961e, flow of 42a562a and 7e3fc3a, on P11's views
+     - vlsu_top
+     - global route, first setup repair; stopped
+     - -1.21
+     -
+     -
+     - 5 tiles without capacity
+     -
+     - wire values fitted to T7's extraction in every stage; after the tree +0.03 ns and skew 0.511 ns on the estimate; global-route estimate -2.18 ns before repair
+   * - T7E
+     - 6b6961e, T7's route stage, ECO stage of e7da444
+     - vlsu_top
+     - GDS; full sign-off
+     - -0.036
+     - -0.036
+     - +0.054
+     - 0
+     - 0
+     - 8,122,309 um of wire; every net routed again along its guides; setup misses on 1 endpoint, one fanout buffer at 302.7 fF against 300
+   * - T7E2
+     - 6b6961e, T7's route stage, ECO stage of bdbd84e
+     - vlsu_top
+     - GDS; sign-off groups slack, electrical, clocks, routing and antenna
+     - +0.108
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 8,122,951 um of wire; the ECO without sg13g2_buf_1; flow's reports met
    * - B1
      - 8345487
      - testbench
@@ -238,4 +268,6 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T5, top with setup repaired on global-route parasitics <t5-top-grt-setup-repair.rst>`_,
 `P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_,
 `T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_,
-`T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_.
+`T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_,
+`T7E and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
+`R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_.

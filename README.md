@@ -22,15 +22,20 @@ decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own ch
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
 utilization exceeds by one point (61.0%), as `signoff/pending` lists.
 
-The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, and sign-off ran
-every group on it: SIGNOFF OPEN, with 27 groups passing (DRC with the kit's main and extra decks, LVS, gate-level
-simulation, equivalence, coverage, mutants among them) and slack, electrical and clocks open on the items that
-`signoff/pending` listed. Run T7 then repaired design rules and setup once more on global-route parasitics, from
-T6's clock tree database. It meets every slew, capacitance, fanout and clock-slew limit, and LVS passes, but setup
-misses by 0.242 ns on 93 endpoints of the response network (T6: 0.314 ns on 14 of the request crossbar), as
-`signoff/pending` lists. Gate-level simulation passes on T7's netlist; DRC and mutants were not run on T7. T7's route-stage database is
-the final one: the ECO stage (`TOP_ECO=1`) left 577 untouched nets open in its trial on T6, and the final stage now
-stops on any open net in the DEF (`scripts/point_wires.py`).
+The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, and run T7
+repaired design rules and setup once more at global route from T6's tree database; T7 missed setup by 0.242 ns on
+93 endpoints, because the estimate at global route gives Metal5 less than half of its extracted capacitance. The ECO
+stage then repairs the routed top on its own extraction and routes every net again along its guides. Run T7E ran it
+on T7's routed database, and its full sign-off (`signoff run signoff/vlsu_top.toml --record -j 4`, commit e7da444)
+ended SIGNOFF FAIL with 28 groups passing, DRC with the kit's main and extra decks, LVS, gate-level simulation,
+equivalence, mutants and IR among them; one pin drove 302.7 fF against 300 fF and one endpoint missed setup by
+0.036 ns, both on `sg13g2_buf_1` buffers that the ECO had inserted. Without that cell (commit bdbd84e) the ECO gave
+run T7E2, whose database is the final one: sign-off's slack, electrical, clocks, routing and antenna groups pass on it,
+and the flow's reports read setup +0.108 ns and hold +0.047 ns. DRC, LVS and the other groups have not run on T7E2;
+the ECO changed 29 cells and routed every net again, so T7E's passes do not carry over. Both runs are recorded in
+[runs/t7e-t8-top-eco.rst](runs/t7e-t8-top-eco.rst). A `make signoff` from a clean clone (run R1,
+[runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) is under way: its partition repeats P11 exactly
+and signs off, and its top is being built.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -51,15 +56,15 @@ stops on any open net in the DEF (`scripts/point_wires.py`).
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T7, e8d3b24 |
-| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.3% (Metal1 rail), 14.3% on TopMetal2 | T7, e8d3b24 |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T7E, e7da444 |
+| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.8% (Metal1 rail), 14.3% on TopMetal2 | T7E, e7da444 |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
-| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,121,754 um | T7, e8d3b24 |
-| top setup and hold, routed | no violation | setup -0.242 ns (TNS -9.43 ns) on 93 endpoints, hold met (sign-off's slack group) | T7, e8d3b24 |
+| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,122,951 um, every net routed again by the ECO stage | T7E2, bdbd84e |
+| top setup and hold, routed | no violation | met: setup +0.108 ns, hold +0.047 ns (flow's reports); sign-off's slack group passes (T7 before the ECO: -0.242 ns on 93 endpoints) | T7E2, bdbd84e |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | T6 full run: SIGNOFF OPEN, 27 groups pass (DRC, LVS, gatesim, equiv, mutants among them), slack, electrical and clocks open. T7 groups without drc, mutants, bench, coverage and rtl: only slack misses (setup -0.242 ns, 93 endpoints); LVS and gatesim pass | T6 at c981c6b, T7 at e8d3b24 |
-| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7 and P11 |
+| top sign-off | SIGNOFF PASS | T7E full run: SIGNOFF FAIL, 28 groups pass (DRC with the main and extra decks, LVS, gatesim, equiv, mutants, IR among them); one capacitance pin (302.7 fF against 300) and one setup endpoint (-0.036 ns) miss. T7E2, groups slack, electrical, clocks, routing and antenna: pass; the other groups were not run on T7E2 | T7E at e7da444, T7E2 at bdbd84e |
+| memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
 and 0.88 for the corners. The top's logic was 1.8 times the plan at T2, mostly the load buffer's
@@ -88,7 +93,8 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make part-place` | partition: synthesis, floorplan, power grid, placement, timing reports |
 | `make part-views` | partition: clock tree, routing, GDS and the views for the top (LEF, Liberty per corner, netlist, SPEF) |
 | `make top-place` | top: synthesis, floorplan, power grid, placement, timing reports, floorplan check |
-| `make top-gds` | top: clock tree, global and detailed routing, the final database, and GDS merged with the partition's GDS; `TOP_ECO=1` puts the routed ECO stage (`flow/vlsu_top/eco.tcl`) in front of the final database |
+| `make top-gds` | top: clock tree, global and detailed routing, the ECO stage on the routed database (`flow/vlsu_top/eco.tcl`; `TOP_ECO=0` leaves it out), the final database, and GDS merged with the partition's GDS |
+| `make top-fit-rc` | fits each layer's wire capacitance and resistance to the built top's routed DEF and extraction (`scripts/fit_layer_rc.py`), to compare with `flow/vlsu_top/layer_rc.tcl` |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
