@@ -269,5 +269,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `P11, partition from a clean checkout with the current flow <p11-partition-clean-checkout.rst>`_,
 `T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_,
 `T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_,
-`T7E and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
+`T7E, T7E2 and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
 `R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_.

@@ -1,10 +1,10 @@
-T7E and T8: the ECO on the routed top, and wire values fitted to the extraction
-================================================================================
+T7E, T7E2 and T8: the ECO on the routed top, and wire values fitted to the extraction
+======================================================================================
 
 T7's sign-off groups left setup 0.242 ns short on 93 endpoints of the response network (run T7). Two remedies were
 tried side by side in build folders of their own: T7E runs the ECO stage on T7's route-stage database, and T8 builds
-the top again with wire values fitted to T7's extraction in every stage. T7E is the top's final database now; T8 was
-stopped at global route.
+the top again with wire values fitted to T7's extraction in every stage. T8 was stopped at global route. T7E2, the
+ECO run again without ``sg13g2_buf_1`` after T7E's sign-off, is the top's final database now.
 
 Why the estimate missed
 -----------------------
