@@ -31,7 +31,8 @@ ended SIGNOFF FAIL with 28 groups passing, DRC with the kit's main and extra dec
 equivalence, mutants and IR among them; one pin drove 302.7 fF against 300 fF and one endpoint missed setup by
 0.036 ns, both on `sg13g2_buf_1` buffers that the ECO had inserted. Without that cell (commit bdbd84e) the ECO gave
 run T7E2, whose database is the final one: sign-off's slack, electrical, clocks, routing and antenna groups pass on it,
-and the flow's reports read setup +0.108 ns and hold +0.047 ns. DRC, LVS and the other groups have not run on T7E2;
+and the flow's reports read setup +0.108 ns and hold +0.047 ns. The project's flat timing across both levels misses
+by 0.0024 ns on one endpoint into a partition, as `signoff/pending` lists. DRC, LVS and the other groups have not run on T7E2;
 the ECO changed 29 cells and routed every net again, so T7E's passes do not carry over. Both runs are recorded in
 [runs/t7e-t8-top-eco.rst](runs/t7e-t8-top-eco.rst). A `make signoff` from a clean clone (run R1,
 [runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) is under way: its partition repeats P11 exactly
