@@ -230,6 +230,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - 8,122,951 um of wire; the ECO without sg13g2_buf_1; flow's reports met
+   * - R1
+     - 7d80571 to bdbd84e, clean clone
+     - both levels
+     - partition signed off; top routed, ECO running (in progress)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - ``make signoff`` across sessions; the partition repeats P11 and the top's route stage repeats T7
    * - B1
      - 8345487
      - testbench
