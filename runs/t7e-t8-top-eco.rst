@@ -260,11 +260,45 @@ on T7E2's netlist and databases:
    * - supply electromigration
      - not run: it takes its currents from sign-off's ir group, which has not run on T7E2
 
+T7E2's flat-timing miss
+-----------------------
+
+The one path that flat timing fails on T7E2 passes in the top's own timing by 0.297 ns. Both were timed at the slow
+corner on T7E2's database in sessions of their own (scripts under the build folder, not in the repository): once with
+the partition's Liberty view, as the flow and sign-off time it, and once flat, as ``make flat-timing`` does. Up to
+the partition pin both agree to the picosecond (arrival 11.239 ns at ``u_part2/req_valid[0]``). They differ inside
+the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from ``u_part2/req_valid[0]`` to ``e2_valid[0]``
+     - view
+     - flat
+   * - slew at the pin (ns)
+     - 0.933
+     - 0.933
+   * - pin to register input (ns)
+     - 0.280, from the view's setup of -0.992 ns
+     - 0.579 (input buffer 0.874 ns with the top's wire, then 0.093 and 0.091)
+   * - slack (ns)
+     - +0.297
+     - -0.002
+
+The view's setup checks on the partition's inputs are scalars (``write_timing_model``), taken with the partition's
+own input drive (``sg13g2_buf_4``), so they do not grow with the slew that the top delivers. The top's repairs hold
+data slews to 0.6 ns at global route and to 1.5 ns after that, and the ECO keeps the library's limits. Of the 1,056
+input pins of the four partitions on T7E2 other than their clocks, 975 see less than 0.4 ns, 68 see 0.4 to 0.6 ns
+and 13 see 0.6 to 0.97 ns. The worst, 0.963 ns on the rising edge, is the failing pin, driven by ``wire41790`` (``sg13g2_buf_8``) through 0.467 pF of
+top wire. The remedy is a slew limit at the partition inputs in the top's repairs, near the drive that the view
+assumes, or views whose input checks are tables over slew. Neither has been tried.
+
 What is open
 ------------
 
 * Sign-off of the final database T7E2 in full: DRC, LVS, IR and the other groups, and the electromigration check on
   its currents. Run R1 rebuilds the same flow from a clean clone and signs it off.
+* A slew limit at the partition inputs in the top's repairs, for the flat-timing miss above.
 * The estimate's clock capacitance on the double-spaced trunks (0.235 ns of the worst path's clock at slow).
 * The ECO's setup repair visits every endpoint under its margin, 131 in T7E and 108 in T7E2, and spent about 20
   minutes on them in T7E with nothing to change.
