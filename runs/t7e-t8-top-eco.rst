@@ -290,15 +290,24 @@ own input drive (``sg13g2_buf_4``), so they do not grow with the slew that the t
 data slews to 0.6 ns at global route and to 1.5 ns after that, and the ECO keeps the library's limits. Of the 1,056
 input pins of the four partitions on T7E2 other than their clocks, 975 see less than 0.4 ns, 68 see 0.4 to 0.6 ns
 and 13 see 0.6 to 0.97 ns. The worst, 0.963 ns on the rising edge, is the failing pin, driven by ``wire41790`` (``sg13g2_buf_8``) through 0.467 pF of
-top wire. The remedy is a slew limit at the partition inputs in the top's repairs, near the drive that the view
-assumes, or views whose input checks are tables over slew. Neither has been tried.
+top wire.
+
+A slew limit at the partition inputs was tried at estimate level on a copy of T7's route-stage database: the ECO
+stage's repairs (not its route) with one more design-rule repair, at 0.3 ns, on the 149 nets into the partitions
+that read more than that while every other net was held (``set_dont_touch``). It inserted 84 buffers in 145 nets,
+setup read +0.079 ns on its estimate, and 18 pins still read over 0.3 ns, among them the failing pin at 0.929 ns.
+That net is routed over 2,292 um between pins 830 um apart, along the crowded strip under the partitions, and the
+repair, which sees a new net's wire from placement, does not see the detour. The change was not committed. Views
+whose input checks are tables over the arriving slew would put this cost in the top's own timing at every stage;
+they are not built yet.
 
 What is open
 ------------
 
 * Sign-off of the final database T7E2 in full: DRC, LVS, IR and the other groups, and the electromigration check on
   its currents. Run R1 rebuilds the same flow from a clean clone and signs it off.
-* A slew limit at the partition inputs in the top's repairs, for the flat-timing miss above.
+* Views with input checks over slew, or repeaters on detoured nets into the partitions, for the flat-timing miss
+  above.
 * The estimate's clock capacitance on the double-spaced trunks (0.235 ns of the worst path's clock at slow).
 * The ECO's setup repair visits every endpoint under its margin, 131 in T7E and 108 in T7E2, and spent about 20
   minutes on them in T7E with nothing to change.
