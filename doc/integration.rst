@@ -91,5 +91,11 @@ Views
 its Liberty views (one corner a session, so that the fast view keeps the fast corner's delays), its netlist and its
 SPEF into ``build/vlsu_part/views``. The top's flow reads them from there. Views written before routing (from the
 placed or clock-tree database) serve only to start the top early, and the top's clock tree is balanced against the
-latency of the views it reads. The block's own hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) follow once
-the top is routed, which the flow does not reach yet.
+latency of the views it reads.
+
+The setup and hold of each partition input are tables over the slew at the pin. Each corner's model is written at
+six input slews from 0.05 to 1.5 ns (``flow/vlsu_part/abstract.tcl``) and joined by ``scripts/view_slew_tables.py``.
+A single value, taken at the partition's own input drive, misses the time that a slow edge costs inside the
+partition (0.30 ns on one pin of run T7E2, which the top drove with 0.93 ns of slew).
+
+The top's own hand-off views (LEF, Liberty, netlist, SPEF and SDC beside its GDS) are not yet written by the flow.

@@ -152,7 +152,7 @@ part-views: $(PART_BUILD)/final.gds
 PART_ABSTRACT_SPEF := $(if $(filter %final.odb,$(PART_ABSTRACT_DB)),$(PART_BUILD)/final.spef)
 
 $(PART_BUILD)/views/abstract.inputs: $(PART_ABSTRACT_DB) FORCE
-	$(call part_inputs,$(PART_ABSTRACT_DB) $(PART_ABSTRACT_SPEF) $(PART_FLOW)/common.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/func.sdc)
+	$(call part_inputs,$(PART_ABSTRACT_DB) $(PART_ABSTRACT_SPEF) $(PART_FLOW)/common.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/func.sdc scripts/view_slew_tables.py)
 
 # one corner a session, so that each view keeps its own corner's delays
 $(PART_BUILD)/views/vlsu_part.lef: $(PART_BUILD)/views/abstract.inputs
