@@ -231,15 +231,25 @@ run reaches global and detailed routing.
      - 0
      - 8,122,951 um of wire; the ECO without sg13g2_buf_1; flow's reports met
    * - R1
-     - 7d80571 to bdbd84e, clean clone
+     - 7d80571 to cf6256f, clean clone
      - both levels
-     - partition signed off; top routed, ECO running (in progress)
-     - 
-     - 
-     - 
+     - partition signed off; top to GDS, sign-off ended but for DRC
+     - +0.108
+     - 0
+     - +0.047
      - 0
      - 0
-     - ``make signoff`` across sessions; the partition repeats P11 and the top's route stage repeats T7
+     - ``make signoff`` across sessions; the partition repeats P11 and the top repeats T7E2 byte for byte; every top sign-off group that ended passed, DRC had not ended when the machine was replaced and the build was lost
+   * - T9
+     - b8d0825, on P11's routed partition
+     - vlsu_top
+     - global route, setup repair; lost
+     - -1.27
+     - -62.0
+     -
+     -
+     -
+     - partition views with input setup and hold over slew; figures at the end of the tree stage; build lost with the machine
    * - B1
      - 8345487
      - testbench
@@ -280,4 +290,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T6, top with corner parasitics and an ECO trial <t6-top-eco-trial.rst>`_,
 `T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_,
 `T7E, T7E2 and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
-`R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_.
+`R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_,
+`T9, the top on views over slew <t9-top-slew-views.rst>`_.

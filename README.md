@@ -35,8 +35,11 @@ and the flow's reports read setup +0.108 ns and hold +0.047 ns. The project's fl
 by 0.0024 ns on one endpoint into a partition, as `signoff/pending` lists. DRC, LVS and the other groups have not run on T7E2;
 the ECO changed 29 cells and routed every net again, so T7E's passes do not carry over. Both runs are recorded in
 [runs/t7e-t8-top-eco.rst](runs/t7e-t8-top-eco.rst). A `make signoff` from a clean clone (run R1,
-[runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) is under way: its partition repeats P11 exactly
-and signs off, and its top is being built.
+[runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) repeated P11 and signed the partition off, and
+rebuilt T7E2's top byte for byte; on it every sign-off group that ended passed (LVS, IR, gate-level simulation,
+equivalence, slack and electrical among them), but DRC had not ended when the machine was replaced and the build was
+lost, so the top has no sign-off verdict. Run R2 repeats `make signoff` from an empty build folder with the partition
+views of commit b8d0825, whose input setup and hold are tables over the slew at the pin.
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -64,7 +67,7 @@ and signs off, and its top is being built.
 | top detailed routing | no violation | 0 violations, 0 antenna nets, 8,122,951 um, every net routed again by the ECO stage | T7E2, bdbd84e |
 | top setup and hold, routed | no violation | met: setup +0.108 ns, hold +0.047 ns (flow's reports); sign-off's slack group passes (T7 before the ECO: -0.242 ns on 93 endpoints) | T7E2, bdbd84e |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | T7E full run: SIGNOFF FAIL, 28 groups pass (DRC with the main and extra decks, LVS, gatesim, equiv, mutants, IR among them); one capacitance pin (302.7 fF against 300) and one setup endpoint (-0.036 ns) miss. T7E2, groups slack, electrical, clocks, routing and antenna: pass; the other groups were not run on T7E2 | T7E at e7da444, T7E2 at bdbd84e |
+| top sign-off | SIGNOFF PASS | T7E full run: SIGNOFF FAIL, 28 groups pass (DRC with the main and extra decks, LVS, gatesim, equiv, mutants, IR among them); one capacitance pin (302.7 fF against 300) and one setup endpoint (-0.036 ns) miss. T7E2 (rebuilt by R1): every group that ended passed, DRC did not end | T7E at e7da444, T7E2 at bdbd84e, R1 at cf6256f |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
