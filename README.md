@@ -32,8 +32,8 @@ equivalence, mutants and IR among them; one pin drove 302.7 fF against 300 fF an
 0.036 ns, both on `sg13g2_buf_1` buffers that the ECO had inserted. Without that cell (commit bdbd84e) the ECO gave
 run T7E2, whose database is the final one: sign-off's slack, electrical, clocks, routing and antenna groups pass on it,
 and the flow's reports read setup +0.108 ns and hold +0.047 ns. The project's flat timing across both levels misses
-by 0.0024 ns on one endpoint into a partition, as `signoff/pending` lists. DRC, LVS and the other groups have not run on T7E2;
-the ECO changed 29 cells and routed every net again, so T7E's passes do not carry over. Both runs are recorded in
+by 0.0024 ns on one endpoint into a partition, as `signoff/pending` lists. DRC has not ended on T7E2's layout in any run;
+the ECO changed 29 cells and routed every net again, so T7E's DRC pass does not carry over. Both runs are recorded in
 [runs/t7e-t8-top-eco.rst](runs/t7e-t8-top-eco.rst). A `make signoff` from a clean clone (run R1,
 [runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) repeated P11 and signed the partition off, and
 rebuilt T7E2's top byte for byte; on it every sign-off group that ended passed (LVS, IR, gate-level simulation,
