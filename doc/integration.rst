@@ -98,4 +98,27 @@ six input slews from 0.05 to 1.5 ns (``flow/vlsu_part/abstract.tcl``) and joined
 A single value, taken at the partition's own input drive, misses the time that a slow edge costs inside the
 partition (0.30 ns on one pin of run T7E2, which the top drove with 0.93 ns of slew).
 
-The top's own hand-off views (LEF, Liberty, netlist, SPEF and SDC beside its GDS) are not yet written by the flow.
+``make handoff`` collects the views for chip integration in ``build/handoff/vlsu_part`` and ``build/handoff/vlsu_top``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the layout, the top with the partitions' and macros' layouts merged in
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+     - timing models of the routed level with its extraction, one corner a session, input setup and hold over slew
+   * - ``LEVEL.v``
+     - the routed netlist, the top's with ``vlsu_part`` instances
+   * - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typ.spef``
+     - parasitics at the corners' scale of the nominal extraction (1.12 and 0.88) and at nominal
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_mbist.sdc``
+     - the constraints of each mode, written by OpenSTA from the flow's constraints with the routed clock, so that
+       every port delay is a plain number against the clock
+
+The top's timing models are written over the partition's models and take the partition's clock insertion from them.
+They time the AXI4-Lite and TAP ports against the clock ports that a model can hold (``clk`` and ``tck``); the
+control clock's phase is in the SDC, which integration must read with the model.

@@ -2,7 +2,7 @@
   check-trunk-rule-selftest check-floorplan-scan-selftest
 
 # Each level is built to GDS and signed off in a make of its own, so that the top's make finds the routed
-# partition and takes its views from it. A failing step does not stop the others, and the target fails if any
+# partition and takes its views from it. The hand-off views come last. A failing step does not stop the others, and the target fails if any
 # of them failed.
 FINAL_NETLISTS := SIM_TOP_NETLIST=build/vlsu_top/final.v SIM_PART_NETLIST=build/vlsu_part/final.v \
   TOP_SCAN_DB=build/vlsu_top/final.odb PART_SCAN_DB=build/vlsu_part/final.odb \
@@ -13,6 +13,7 @@ signoff:
 	$(MAKE) signoff-part || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k signoff-scripts $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 signoff-part: part-views

@@ -250,6 +250,16 @@ run reaches global and detailed routing.
      -
      -
      - partition views with input setup and hold over slew; figures at the end of the tree stage; build lost with the machine
+   * - R2
+     - b8d0825, clean clone
+     - both levels
+     - partition signed off; top stopped in the ECO stage (GRT-0703)
+     - -0.376
+     - -343.8
+     - +0.04
+     - 0
+     -
+     - views over slew; partition as P11; ECO repair reached -0.195 ns before the incremental global route stopped
    * - B1
      - 8345487
      - testbench
@@ -291,4 +301,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T7, top with late design-rule and setup repairs at global route <t7-top-late-repairs.rst>`_,
 `T7E, T7E2 and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
 `R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_,
-`T9, the top on views over slew <t9-top-slew-views.rst>`_.
+`T9, the top on views over slew <t9-top-slew-views.rst>`_,
+`R2, make signoff with views over slew <r2-clean-clone-table-views.rst>`_.

@@ -100,6 +100,7 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-gds` | top: clock tree, global and detailed routing, the ECO stage on the routed database (`flow/vlsu_top/eco.tcl`; `TOP_ECO=0` leaves it out), the final database, and GDS merged with the partition's GDS |
 | `make top-fit-rc` | fits each layer's wire capacitance and resistance to the built top's routed DEF and extraction (`scripts/fit_layer_rc.py`), to compare with `flow/vlsu_top/layer_rc.tcl` |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
+| `make handoff` | the views for integration in `build/handoff/LEVEL/`: GDS, LEF abstract, Liberty at the slow, fast and typical corners (input setup and hold over slew), netlist, SPEF per corner and SDC per mode |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
 | `make xprop` | four-state check of the control outputs after reset, on the RTL |
