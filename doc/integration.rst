@@ -120,5 +120,5 @@ partition (0.30 ns on one pin of run T7E2, which the top drove with 0.93 ns of s
        every port delay is a plain number against the clock
 
 The top's timing models are written over the partition's models and take the partition's clock insertion from them.
-They time the AXI4-Lite and TAP ports against the clock ports that a model can hold (``clk`` and ``tck``); the
-control clock's phase is in the SDC, which integration must read with the model.
+The top's part of ``make handoff`` has not yet run on a routed top, so how its models time the AXI4-Lite port on
+the control clock has not been read.
