@@ -157,7 +157,11 @@ read_extraction
 repair_design -slew_margin 20 -cap_margin 20
 # A resized driver's net loses its extraction for the placement estimate, which does not see its detour: hence
 # the margin.
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
+# No buffer removal: removing a buffer inside the incremental global route makes the router join the two nets'
+# routes (its mergeNetsRouting), and on a routed database that join can find no segment at the buffer's pin and
+# stops with GRT-0703. Run R2 stopped so inside this repair_timing, after it had taken setup from -0.376 ns to
+# -0.195 ns; the rebuffer-chain removal at global route was dropped from this stage for the same error.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 count_rebuffer_chains 4
 
