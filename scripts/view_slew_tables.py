@@ -9,10 +9,13 @@ OUT is REFERENCE with every scalar setup and hold value replaced by a table over
 import re
 import sys
 
+# A reset pin's recovery and removal checks come with a rise constraint alone, and the TAP's inputs are also
+# checked on the falling edge.
+CHECK_TYPES = r'(setup_rising|hold_rising|setup_falling|hold_falling)'
 CHECK = re.compile(
-    r'timing_type : (setup_rising|hold_rising);(\s*)'
-    r'rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}(\s*)'
-    r'fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}')
+    r'timing_type : ' + CHECK_TYPES + r';(\s*)'
+    r'rise_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\}'
+    r'(?:(\s*)fall_constraint\(scalar\) \{\s*values\("([^"]+)"\);\s*\})?')
 PIN = re.compile(r'pin\("([^"]+)"\)')
 TEMPLATE_NAME = 'input_slew'
 
@@ -24,8 +27,9 @@ def checks(text):
         pins = PIN.findall(text, 0, match.start())
         if not pins:
             raise SystemExit(f'check at offset {match.start()} lies outside any pin')
-        found.append(((pins[-1], match.group(1)), float(match.group(3)), float(match.group(5)), match))
-    count = len(re.findall(r'timing_type : (setup_rising|hold_rising);', text))
+        fall = float(match.group(5)) if match.group(5) is not None else None
+        found.append(((pins[-1], match.group(1), fall is None), float(match.group(3)), fall, match))
+    count = len(re.findall(r'timing_type : ' + CHECK_TYPES + ';', text))
     if count != len(found):
         raise SystemExit(f'{count} setup and hold groups, {len(found)} of them in the expected scalar form')
     return found
@@ -65,14 +69,16 @@ def main(argv):
     last = 0
     for number, (key, _, _, match) in enumerate(base):
         rise = ', '.join(f'{table[number][1]:.5f}' for table in tables)
-        fall = ', '.join(f'{table[number][2]:.5f}' for table in tables)
         indent = match.group(2)
         pieces.append(text[last:match.start()])
         pieces.append(
             f'timing_type : {key[1]};{indent}'
-            f'rise_constraint({TEMPLATE_NAME}) {{{indent}  index_1("{index}");{indent}  values("{rise}");{indent}}}'
-            f'{match.group(4)}'
-            f'fall_constraint({TEMPLATE_NAME}) {{{indent}  index_1("{index}");{indent}  values("{fall}");{indent}}}')
+            f'rise_constraint({TEMPLATE_NAME}) {{{indent}  index_1("{index}");{indent}  values("{rise}");{indent}}}')
+        if not key[2]:
+            fall = ', '.join(f'{table[number][2]:.5f}' for table in tables)
+            pieces.append(
+                f'{match.group(4)}'
+                f'fall_constraint({TEMPLATE_NAME}) {{{indent}  index_1("{index}");{indent}  values("{fall}");{indent}}}')
         last = match.end()
     pieces.append(text[last:])
     text = ''.join(pieces)
