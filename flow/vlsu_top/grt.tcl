@@ -219,7 +219,7 @@ global_route -start_incremental
 estimate_parasitics -placement
 repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_repair.rpt -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 10 -skip_last_gasp -verbose
 # Chains that this repair strings are taken out inside the incremental route, so that the joined nets are routed
@@ -228,7 +228,7 @@ source $::env(TOP_FLOW)/chains.tcl
 global_route -start_incremental
 remove_rebuffer_chains 4
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_setup.rpt
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_setup.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -249,7 +249,7 @@ unset_case_analysis [get_ports test_mode]
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_drv.rpt
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_drv.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 puts "late setup repair start [clock format [clock seconds] -format %H:%M:%S]"
@@ -257,7 +257,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 10 -skip_last_gasp -verbose
 global_route -start_incremental
 remove_rebuffer_chains 4
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_setup.rpt
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_late_setup.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -265,7 +265,7 @@ puts "hold repair start [clock format [clock seconds] -format %H:%M:%S]"
 repair_timing -hold -hold_margin 0.08 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(TOP_BUILD)/reports/congestion_hold.rpt -allow_congestion
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
@@ -277,9 +277,14 @@ global_connect
 check_supply
 
 # overflow left for detailed routing
+# An incremental route reroutes only the changed nets and gives up on overflow sooner than a full one, and it
+# writes its report to the first route's file, not to the one that it is given. In the rebuild of R2's commit it
+# left 56 tiles in the strip under the partitions over capacity by one to three tracks after the setup repair,
+# among clock nets on the double rule, where R2 had left none. The stage therefore ends with one full route of
+# every net, which writes its own report, and only where overflow remains.
 # A tile without capacity on a layer overflows when a net of neighbouring gates needs that layer's direction
 # there; the detailed router takes such nets on the layers around. Any overflow in a tile with capacity is
-# congestion, and the stage stops on it. The last incremental route writes its report only with overflow left.
+# congestion, and the stage stops on it.
 proc overflow_tiles {report} {
   if {![file exists $report]} {
     return {0 0}
@@ -291,10 +296,13 @@ proc overflow_tiles {report} {
   set full [regexp -all {capacity:[1-9][0-9]* usage:} $text]
   return [list $empty $full]
 }
-lassign [overflow_tiles $::env(TOP_BUILD)/reports/congestion_hold.rpt] empty full
+set congestion_report $::env(TOP_BUILD)/reports/congestion_final.rpt
+file delete $congestion_report
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose -allow_congestion
+lassign [overflow_tiles $congestion_report] empty full
 puts "global route overflow at the end of the stage: $empty tiles without capacity, $full tiles with capacity"
 if {$full > 0} {
-  error "grt.tcl: $full congested tiles remain, see reports/congestion_hold.rpt"
+  error "grt.tcl: $full congested tiles remain, see $congestion_report"
 }
 
 estimate_parasitics -global_routing
