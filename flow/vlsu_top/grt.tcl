@@ -278,13 +278,14 @@ check_supply
 
 # overflow left for detailed routing
 # An incremental route reroutes only the changed nets and gives up on overflow sooner than a full one, and it
-# writes its report to the first route's file, not to the one that it is given. In the rebuild of R2's commit it
-# left 56 tiles in the strip under the partitions over capacity by one to three tracks after the setup repair,
-# among clock nets on the double rule, where R2 had left none. The stage therefore ends with one full route of
-# every net, which writes its own report, and only where overflow remains.
+# writes its report to the file of the last full route, not to the one that it is given. In the rebuild of R2's
+# commit it left 56 tiles in the strip under the partitions over capacity by one to three tracks after the setup
+# repair, among clock nets on the double rule, where R2 had left none. The stage therefore ends with one full
+# route of every net, judged by the router itself: its report file also lists tiles that were over capacity
+# before its extra iterations (343 in that rebuild, whose final table read no overflow).
 # A tile without capacity on a layer overflows when a net of neighbouring gates needs that layer's direction
-# there; the detailed router takes such nets on the layers around. Any overflow in a tile with capacity is
-# congestion, and the stage stops on it.
+# there; the detailed router takes such nets on the layers around, so such tiles alone are let through. Any
+# overflow in a tile with capacity is congestion, and the stage stops on it.
 proc overflow_tiles {report} {
   if {![file exists $report]} {
     return {0 0}
@@ -298,11 +299,16 @@ proc overflow_tiles {report} {
 }
 set congestion_report $::env(TOP_BUILD)/reports/congestion_final.rpt
 file delete $congestion_report
-global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose -allow_congestion
-lassign [overflow_tiles $congestion_report] empty full
-puts "global route overflow at the end of the stage: $empty tiles without capacity, $full tiles with capacity"
-if {$full > 0} {
-  error "grt.tcl: $full congested tiles remain, see $congestion_report"
+if {[catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]} {
+  puts $message
+  lassign [overflow_tiles $congestion_report] empty full
+  puts "global route overflow at the end of the stage: $empty tiles without capacity, $full tiles with capacity"
+  if {$full > 0 || $empty == 0} {
+    error "grt.tcl: global route ends congested, see $congestion_report"
+  }
+  global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose -allow_congestion
+} else {
+  puts "global route overflow at the end of the stage: none"
 }
 
 estimate_parasitics -global_routing
