@@ -36,7 +36,8 @@ Supplies
 VDD and VSS enter at five taps per rail on the block's northmost TopMetal2 straps, at y = 2,148.9 um (VDD) and
 2,168.9 um (VSS), about 865 um apart along the edge (x = 473, 1,338, 2,203, 3,068 and 3,933 um for VDD). The chip's
 straps must reach every tap. The static drop inside the block is budgeted at 1.0% at the top and 0.6% in each
-partition at the peak workload's power, and these figures are not yet measured.
+partition at the peak workload's power. Sign-off measured 0.098% in the partition (run P10) and 0.56% at the top
+(run T7E).
 
 Clocks and resets
 -----------------
@@ -120,5 +121,8 @@ partition (0.30 ns on one pin of run T7E2, which the top drove with 0.93 ns of s
        every port delay is a plain number against the clock
 
 The top's timing models are written over the partition's models and take the partition's clock insertion from them.
-The top's part of ``make handoff`` has not yet run on a routed top, so how its models time the AXI4-Lite port on
-the control clock has not been read.
+They carry no setup, hold or delay arcs for the ``axi_*`` ports and ``err_irq``, because these are timed on the
+control clock, which is generated at a clock gate inside the block, and OpenSTA's model writer leaves out checks
+against such a clock (read in the slow model written from the placed top of run R3). Chip integration must time
+that port from the top's netlist, SPEF and ``vlsu_top_func.sdc``, in which the port delays refer to the control
+clock at the AXI4-Lite registers' clock pins.
