@@ -56,10 +56,82 @@ earlier per-step reports were never written.
 
 Commits 7e3cfd3 (the ECO's setup repair without buffer removal, see below), a7df39b and 68949a3 (global route).
 
+The third global route (18:18 to 18:58) passed. Its closing full route moved the estimate a long way, because it
+routes every net again at once where the repairs had seen incremental routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in the stage
+     - setup (ns)
+     - hold (ns)
+   * - after the first global route
+     - -1.20
+     - -0.05
+   * - after the setup repairs
+     - -0.15
+     - -0.24
+   * - after the hold repair (207 buffers)
+     - 
+     - +0.080
+   * - after the closing full route
+     - -0.57 (TNS -33.6)
+     - -0.20
+
+The route stage (19:00 to 19:40) ended with no violation and no antenna net.
+
 ECO stage
 ---------
 
 R2 stopped in the ECO stage with GRT-0703 inside ``repair_timing``. The router raises it only when it joins the
 routes of two nets whose buffer is removed, and it finds no segment at the buffer's pin. Removing buffers inside the
 incremental route had stopped the ECO the same way before, when it still removed rebuffer chains. The ECO's setup
-repair therefore runs with ``-skip_buffer_removal``.
+repair therefore runs with ``-skip_buffer_removal``, and in R3 the stage ran to its end (19:44 to 20:33)::
+
+    ECO before
+    worst slack max -0.948
+    worst slack min -0.020
+    tns max -55.336
+    [INFO RSZ-0038] Inserted 40 buffers in 31 nets.
+    final |  0 |  58 |  29 |  0 |  28 | +0.0% | -0.466 | -344.1 | -7.8 | 36 | u_cmd_port.u_main_gate.u_cell_copy_8/GATE
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    ECO cells new or resized: 124
+    [INFO DRT-0199]   Number of violations = 0.
+    point_wires: 0 of 58253 nets hold a point wire
+
+Before the repair the worst path ended at ``u_part1/req_wdata[106]``, driven by a ``sg13g2_buf_1`` placement buffer
+through 0.293 pF with 1.84 ns of slew, which the partition's input setup over slew then charges. The ECO holds
+data nets only to the library's slew limits, so it did not buffer that net, although the global-route stage holds
+them to 0.6 ns. The flow's routed reports on the final database (one corner a session, extraction scaled to the
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ns)
+     - TNS, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - func
+     - -0.539
+     - -31.157
+     - +0.158
+     - -0.010
+   * - mbist
+     - -0.539
+     - -31.157
+     - +0.158
+     - -0.010
+   * - shift
+     - +3.670
+     - 0
+     - +0.158
+     - -0.010
+
+The worst setup path runs from ``u_scrubber.waiting`` through about 40 cells, 20 of them buffers, to the enable of
+``u_cmd_port.u_main_gate.u_cell_copy_8``, the command port's main clock gate. Its clock pin sits 3.84 ns into the
+clock and the gate's check takes the early clock. The routed tree also leaves the partitions' clock pins spread: at
+the slow corner ``u_part0`` is 0.308 ns later and ``u_part3`` 0.229 ns earlier than the mean of the top's
+registers (``reports/clock_routed_slow.txt``), against 0.09 ns or less in T7E2. The top routed 8,092,154 um of wire
+with 506,375 vias, at 74% utilization of its core.
