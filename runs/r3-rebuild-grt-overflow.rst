@@ -133,5 +133,5 @@ The worst setup path runs from ``u_scrubber.waiting`` through about 40 cells, 20
 ``u_cmd_port.u_main_gate.u_cell_copy_8``, the command port's main clock gate. Its clock pin sits 3.84 ns into the
 clock and the gate's check takes the early clock. The routed tree also leaves the partitions' clock pins spread: at
 the slow corner ``u_part0`` is 0.308 ns later and ``u_part3`` 0.229 ns earlier than the mean of the top's
-registers (``reports/clock_routed_slow.txt``), against 0.09 ns or less in T7E2. The top routed 8,092,154 um of wire
+registers (``reports/clock_routed_slow.txt``), close to T7's spread of -0.218 to +0.307 ns. The top routed 8,092,154 um of wire
 with 506,375 vias, at 74% utilization of its core.
