@@ -260,6 +260,16 @@ run reaches global and detailed routing.
      - 0
      -
      - views over slew; partition as P11; ECO repair reached -0.195 ns before the incremental global route stopped
+   * - R3
+     - 7e3cfd3 to 68949a3, empty build folder
+     - both levels
+     - partition signed off; top to GDS with the ECO stage, full sign-off
+     - -0.539
+     - -31.16
+     - -0.010
+     - 0
+     - 0
+     - rebuild after the machine was replaced; partition as P11; the top's global route now ends with a full route, the ECO repairs without buffer removal; 8,092,154 um, 74% of the top's core
    * - B1
      - 8345487
      - testbench
