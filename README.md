@@ -20,26 +20,20 @@ The partition `vlsu_part` is signed off: run P11 rebuilt it with make from an em
 checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and extra
 decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
-utilization exceeds by one point (61.0%), as `signoff/pending` lists.
+utilization exceeds by one point (61.0%), as `signoff/pending` lists. Run R3 rebuilt it again with the same figures
+and SIGNOFF PASS.
 
-The top `vlsu_top` is not signed off. Run T6 built it on P11's views from an empty build folder, and run T7
-repaired design rules and setup once more at global route from T6's tree database; T7 missed setup by 0.242 ns on
-93 endpoints, because the estimate at global route gives Metal5 less than half of its extracted capacitance. The ECO
-stage then repairs the routed top on its own extraction and routes every net again along its guides. Run T7E ran it
-on T7's routed database, and its full sign-off (`signoff run signoff/vlsu_top.toml --record -j 4`, commit e7da444)
-ended SIGNOFF FAIL with 28 groups passing, DRC with the kit's main and extra decks, LVS, gate-level simulation,
-equivalence, mutants and IR among them; one pin drove 302.7 fF against 300 fF and one endpoint missed setup by
-0.036 ns, both on `sg13g2_buf_1` buffers that the ECO had inserted. Without that cell (commit bdbd84e) the ECO gave
-run T7E2, whose database is the final one: sign-off's slack, electrical, clocks, routing and antenna groups pass on it,
-and the flow's reports read setup +0.108 ns and hold +0.047 ns. The project's flat timing across both levels misses
-by 0.0024 ns on one endpoint into a partition, as `signoff/pending` lists. DRC has not ended on T7E2's layout in any run;
-the ECO changed 29 cells and routed every net again, so T7E's DRC pass does not carry over. Both runs are recorded in
-[runs/t7e-t8-top-eco.rst](runs/t7e-t8-top-eco.rst). A `make signoff` from a clean clone (run R1,
-[runs/r1-clean-clone-signoff.rst](runs/r1-clean-clone-signoff.rst)) repeated P11 and signed the partition off, and
-rebuilt T7E2's top byte for byte; on it every sign-off group that ended passed (LVS, IR, gate-level simulation,
-equivalence, slack and electrical among them), but DRC had not ended when the machine was replaced and the build was
-lost, so the top has no sign-off verdict. Run R2 repeats `make signoff` from an empty build folder with the partition
-views of commit b8d0825, whose input setup and hold are tables over the slew at the pin.
+The top `vlsu_top` is not signed off. Its current layout is run R3's ([runs/r3-rebuild-grt-overflow.rst](runs/r3-rebuild-grt-overflow.rst)),
+built with make from an empty build folder at commit 68949a3 on the partition views whose input setup and hold are
+tables over slew: global route with no overflow, detailed routing and the ECO stage with no violation, and a GDS
+merged with the partition's. Its full sign-off (`signoff run signoff/vlsu_top.toml --record -j 8`) passes LVS,
+static IR drop (0.55% on each rail), gate-level simulation, equivalence, mutants, routing, power and the constraint
+checks, and misses setup by 0.539 ns on 148 endpoints (worst a cross-die path to the command port's clock gate),
+hold by 0.010 ns on one endpoint, the capacitance limit on one pin (309.3 fF against 300), the antenna rule on one
+net and the port skew on one register (0.571 ns against 0.5). These stand in `signoff/pending`. The earlier top
+layouts (T7E2, on views with single values) met setup and hold in the flow's reports; R3's global route ends with a
+full route of every net, which moved the estimate from -0.15 to -0.57 ns, and the ECO stage holds data slew only to
+the library's limits. The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -60,12 +54,12 @@ views of commit b8d0825, whose input setup and hold are tables over the slew at 
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.56% | T7E, e7da444 |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.55% on each rail | R3, 68949a3 |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.8% (Metal1 rail), 14.3% on TopMetal2 | T7E, e7da444 |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
-| top detailed routing | no violation | 0 violations, 0 antenna nets, 8,122,951 um, every net routed again by the ECO stage | T7E2, bdbd84e |
-| top setup and hold, routed | no violation | met: setup +0.108 ns, hold +0.047 ns (flow's reports); sign-off's slack group passes (T7 before the ECO: -0.242 ns on 93 endpoints) | T7E2, bdbd84e |
+| top detailed routing | no violation | 0 violations, 8,092,154 um, every net routed again by the ECO stage; one antenna net at sign-off (ratio 291.9 against 200) | R3, 68949a3 |
+| top setup and hold, routed | no violation | setup -0.539 ns (148 endpoints), hold -0.010 ns (1 endpoint), sign-off and flow's reports alike; T7E2 had met both on views with single values | R3, 68949a3 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
 | top sign-off | SIGNOFF PASS | T7E full run: SIGNOFF FAIL, 28 groups pass (DRC with the main and extra decks, LVS, gatesim, equiv, mutants, IR among them); one capacitance pin (302.7 fF against 300) and one setup endpoint (-0.036 ns) miss. T7E2 (rebuilt by R1): every group that ended passed, DRC did not end | T7E at e7da444, T7E2 at bdbd84e, R1 at cf6256f |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
