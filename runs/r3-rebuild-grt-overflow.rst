@@ -135,3 +135,59 @@ clock and the gate's check takes the early clock. The routed tree also leaves th
 the slow corner ``u_part0`` is 0.308 ns later and ``u_part3`` 0.229 ns earlier than the mean of the top's
 registers (``reports/clock_routed_slow.txt``), close to T7's spread of -0.218 to +0.307 ns. The top routed 8,092,154 um of wire
 with 506,375 vias, at 74% utilization of its core.
+
+Top sign-off
+------------
+
+``signoff run signoff/vlsu_top.toml --record --out build/signoff/vlsu_top -j 8`` on the final database and GDS,
+started at 20:33::
+
+    PASS  lock, design, size, bench, placement, structure, crossings, grid, equiv, coverage, macros, parasitics,
+          corners, exceptions, constrained, power, sdc, rtl
+    PASS  gatesim      24 of 24 items passed, 594 s
+    PASS  routing      6 of 6 items passed, 680 s
+    PASS  mutants      2 of 2 items passed, 715 s
+    PASS  ir           2 of 2 items passed, 802 s        (0.55% on VDD and on VSS)
+    PASS  lvs          10 of 10 items passed, 1028 s
+    FAIL  antenna      0 of 1 items passed, 94 s
+          fail nets: 1 nets break an antenna rule: net36752 on Metal2 at u_dma_port.dma_rsp_rdata[120]$_DFF_P_/SCD
+          (ratio 291.94, at most 200.00)
+    FAIL  electrical   25 of 28 items passed, 254 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _066358_/X 309.3 fF (at most 300)
+          (the same in shift and mbist)
+    FAIL  slack        58 of 63 items passed, 265 s
+          fail setup/func/slow_1p08V_125C: -0.53938 ns (at least 0), u_scrubber.waiting$_DFF_PN0_/Q to
+          u_cmd_port.u_main_gate.u_cell_copy_8/GATE; 148 of 16978 endpoints miss, by 31.16 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.010182 ns (at least 0), u_xbar_req.dma_age[0]$_DFFE_PN0P_/Q to
+          u_xbar_req.credit_avail[4]$_DFF_PN1_/SCD; 1 of 16972 endpoints miss
+          (setup the same in mbist, hold the same in shift and mbist)
+    FAIL  clocks       31 of 33 items passed, 594 s
+          fail port_skew/func/slow_1p08V_125C/clk: 0.57095 ns (at most 0.5), u_dma_port.word_issued[1]$_DFF_PN0_/CLK
+          at 4.16, mean 3.589; 1 of 1890 port registers over   (the same in mbist)
+
+The mutants group passes with two survivors on the netlist: ``u_mbist.op_write`` stuck at 1 in the logic of
+``u_mbist.bist_ren`` (``rtl/vlsu_mbist.sv`` line 236) and the bit mask pin ``A_BM`` of one check macro inverted
+(``rtl/vlsu_sram_check.sv`` line 22). Both still need a test that kills them.
+
+Own checks on the top
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make top-scan-sim`` and its self-test
+     - pass: 8 chains of 2,974 to 2,977 shift stages hold all 7,848 top scan flops and all 16 partition chains; the
+       cut in chain 5 is found
+   * - ``make mbist-sim`` and ``make mbist-sim-fault``
+     - pass: all 16 macros in 10,265 cycles; the stuck cell in macro 11 is reported
+   * - ``make xprop-netlist`` and its self-test
+     - pass: 27 control outputs known in 280 samples; the unknown ``vec_cmd_ready`` behind the cut reset is found
+   * - ``make flat-timing``
+     - fail: setup -0.5394 ns at slow in func and mbist (199 endpoints, TNS -46.02 ns; into the partitions -0.373 ns,
+       out of them -0.472 ns), hold -0.0102 ns at fast on one endpoint in every mode
+   * - ``scripts/check_floorplan.py top``
+     - pass: aspect 2.000, strip utilization 35.0%, five taps per rail, 8 chains of 981 flops
+   * - ``scripts/check_trunk_rule.py`` on the top
+     - pass: 1,315 trunk nets on the rule
