@@ -191,3 +191,7 @@ Own checks on the top
      - pass: aspect 2.000, strip utilization 35.0%, five taps per rail, 8 chains of 981 flops
    * - ``scripts/check_trunk_rule.py`` on the top
      - pass: 1,315 trunk nets on the rule
+   * - ``make check-floorplan-selftest`` and ``make check-floorplan-scan-selftest``
+     - pass: the rotated partition and the cut scan chain are rejected
+   * - ``make check-floorplan-final``
+     - fail, on the partition's 61.0% alone; the top passes
