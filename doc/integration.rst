@@ -123,6 +123,6 @@ partition (0.30 ns on one pin of run T7E2, which the top drove with 0.93 ns of s
 The top's timing models are written over the partition's models and take the partition's clock insertion from them.
 They carry no setup, hold or delay arcs for the ``axi_*`` ports and ``err_irq``, because these are timed on the
 control clock, which is generated at a clock gate inside the block, and OpenSTA's model writer leaves out checks
-against such a clock (read in the slow model written from the placed top of run R3). Chip integration must time
+against such a clock (read in the views of run R3's routed top). Chip integration must time
 that port from the top's netlist, SPEF and ``vlsu_top_func.sdc``, in which the port delays refer to the control
 clock at the AXI4-Lite registers' clock pins.

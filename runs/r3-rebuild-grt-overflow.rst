@@ -195,3 +195,12 @@ Own checks on the top
      - pass: the rotated partition and the cut scan chain are rejected
    * - ``make check-floorplan-final``
      - fail, on the partition's 61.0% alone; the top passes
+
+Hand-off
+--------
+
+``make handoff`` (21:36 to 21:41) wrote both levels' GDS, LEF, Liberty at the three corners, netlist, SPEF at the
+three corners and SDC of the three modes into ``build/handoff``, the top's part for the first time. The top's models
+carry no arcs for the ``axi_*`` ports and ``err_irq``, which are timed on the internal control clock; on the placed
+top the slew tables had first stopped on the TAP's falling-edge checks and on ``trst_n``, whose checks have a rise
+constraint alone (commit 1729203).
