@@ -154,7 +154,13 @@ puts "ECO clock buffers upsized: $clock_upsized"
 estimate_parasitics -placement
 read_extraction
 
-repair_design -slew_margin 20 -cap_margin 20
+# Data nets are held to 0.6 ns of slew, as in the global-route stage's first repair (grt.tcl). In R3 the ECO held
+# them only to the library's limits, and its worst path before the repair (-0.948 ns into u_part1/req_wdata[106])
+# ran through a sg13g2_buf_1 that drove 0.293 pF with 1.84 ns of slew, which the partition's input setup then
+# charged; that repair left the net as it was. The slew margin applies to the library's limits only, which
+# lie well above 0.6 ns, so none is given.
+set_max_transition 0.6 [current_design]
+repair_design -cap_margin 20
 # A resized driver's net loses its extraction for the placement estimate, which does not see its detour: hence
 # the margin.
 # No buffer removal: removing a buffer inside the incremental global route makes the router join the two nets'

@@ -5,7 +5,9 @@
 proc antenna_rounds {reports} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
+    # In R3 the ECO's three rounds left one net (Metal2, ratio 292 against 200 at sign-off): each round now
+    # repairs its nets with a margin of 20% on the ratio.
+    repair_antennas sg13g2_antennanp -ratio_margin 20
     detailed_route \
       -output_drc $reports/route_drc.rpt \
       -verbose 1
