@@ -172,6 +172,16 @@ module vlsu_tb;
 
   vlsu_tests bench;
 
+  // Stuck-at-0 cells for test bist_fault, in the kit's macro models, set again after each rising edge's write:
+  // bit 5 of word 37 in the check macro of partition 2's first bank (fail bit 9) and bit 60 of word 300 in the
+  // data macro of partition 1's second bank (fail bit 6). A zero is the cells' content at the end of a
+  // march, so the memory keeps its all-zero codewords once the faults are off.
+  always @(negedge bus.clk)
+    if (bus.macro_faults) begin
+      dut.u_part2.u_bank0.u_check.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[37][5] = 1'b0;
+      dut.u_part1.u_bank1.u_data.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[300][60] = 1'b0;
+    end
+
   // drivers one step after each rising edge, monitors at the falling edge
   always @(posedge bus.clk) begin
     #(DRIVE_NS);
