@@ -64,7 +64,7 @@
       "+test=bist +then=bist_abort",
       "+test=ordering",
       "+test=ordering +seed=2",
-      "+test=reset_core +seed=2"
+      "+test=reset_core +seed=2 +then=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",

@@ -196,11 +196,11 @@ module vlsu_tb;
 endmodule
 
 // Stuck-at-0 cells for test bist_fault, bound into every instance of the kit's SRAM model core: bit 5 of word 37
-// in the check macro of partition 2's first bank (fail bit 9), and bit 60 of word 300 in the data macro of
-// partition 1's second bank (fail bit 6). The copy that sits in one of those two macros, as its instance path
-// shows in the RTL and in the flattened netlists alike, clears its cell after each clock edge's write while the
-// interface's macro_faults is high. A zero is the cells' content at the end of a march, so the memory keeps
-// its all-zero codewords once the faults are off.
+// in the check macro of partition 2's first bank (fail bit 9), and bit 60 of word 300 in the data macros of
+// partition 0's first bank (fail bit 0) and partition 1's second bank (fail bit 6). The copy that sits in one
+// of those macros, as its instance path shows in the RTL and in the flattened netlists alike, clears its cell
+// after each clock edge's write while the interface's macro_faults is high. A zero is the cells' content at
+// the end of a march, so the memory keeps its all-zero codewords once the faults are off.
 module vlsu_tb_macro_fault #(
   parameter int WIDTH = 16
 ) (
@@ -221,7 +221,8 @@ module vlsu_tb_macro_fault #(
 
   initial begin
     path = $sformatf("%m");
-    target = (WIDTH == 16) ? path_has(path, "u_part2.u_bank0.u_check.") : path_has(path, "u_part1.u_bank1.u_data.");
+    target = (WIDTH == 16) ? path_has(path, "u_part2.u_bank0.u_check.") :
+             path_has(path, "u_part1.u_bank1.u_data.") || path_has(path, "u_part0.u_bank0.u_data.");
   end
 
   always @(negedge clk)

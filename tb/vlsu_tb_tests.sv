@@ -1088,11 +1088,11 @@ package vlsu_tb_tests_pkg;
       check_errors("after the aborted tests");
     endtask
 
-    // memory bist over faulty cells: two cells stuck at 0 (vlsu_tb), one in a check macro and one in a data macro
-    // of other partitions and banks. The test must end done with exactly their fail bits, fail[4p + m] of the
+    // memory bist over faulty cells: three cells stuck at 0 (vlsu_tb_macro_fault), one in a check macro and two in
+    // data macros, in three partitions and both banks. The test must end done with exactly their fail bits, fail[4p + m] of the
     // interface description, and a second test once the cells are sound again must end with none: the fail bits
     // are cleared at each start.
-    localparam logic [15:0] FAULT_BITS = 16'h0240;
+    localparam logic [15:0] FAULT_BITS = 16'h0241;
 
     task run_bist_fault();
       logic [63:0] captured;
