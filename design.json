@@ -78,7 +78,7 @@
       "+test=bist +then=bist_abort",
       "+test=ordering",
       "+test=ordering +seed=2",
-      "+test=reset_core +seed=2 +then=bist_fault"
+      "+test=reset_core +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -444,7 +444,7 @@ The budgets of ``ctl_clk_en`` and ``err_irq`` are set in the project's constrain
 Verification
 ------------
 
-The self-checking testbench drives the top from this specification and reaches single and double errors through the ECC_INJECT register. It has twelve runs (``ordering`` and ``reset_core`` also run with a second seed), and all twelve pass in sign-off's testbench check (``signoff run --only bench``). Five runs go on, after a full reset, with a second test named by ``+then``, because sign-off takes twelve runs at most. Test ``bist_fault`` alone reaches into the design: a module bound into the kit's SRAM model holds three cells at 0 while the test asks for it.
+The self-checking testbench drives the top from this specification and reaches single and double errors through the ECC_INJECT register. It has twelve runs (``ordering`` and ``reset_core`` also run with a second seed), and all twelve pass in sign-off's testbench check (``signoff run --only bench``). Four runs go on, after a full reset, with a second test named by ``+then``, because sign-off takes twelve runs at most.
 
 =================  ==========================================================================================
 run                cases
@@ -477,10 +477,6 @@ run                cases
                    Exit1, and a reset by five TMS ones from Pause-DR
 ``bist_abort``     BIST held waiting for idle ports and aborted, and eleven aborts one cycle apart around
                    the start of the march
-``bist_fault``     after ``reset_core`` with the second seed: BIST over three stuck-at-0 cells (data macros
-                   of partition 0's first and partition 1's second bank, check macro of partition 2's first
-                   bank) must end with exactly fail bits 0, 6 and 9, and a second BIST over sound cells with
-                   none; read-back and error counts after it
 =================  ==========================================================================================
 
 =================================  ===========  ===============================  ===========

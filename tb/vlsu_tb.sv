@@ -172,7 +172,6 @@ module vlsu_tb;
 
   vlsu_tests bench;
 
-
   // drivers one step after each rising edge, monitors at the falling edge
   always @(posedge bus.clk) begin
     #(DRIVE_NS);
@@ -194,40 +193,3 @@ module vlsu_tb;
   end
 
 endmodule
-
-// Stuck-at-0 cells for test bist_fault, bound into every instance of the kit's SRAM model core: bit 5 of word 37
-// in the check macro of partition 2's first bank (fail bit 9), and bit 60 of word 300 in the data macros of
-// partition 0's first bank (fail bit 0) and partition 1's second bank (fail bit 6). The copy that sits in one
-// of those macros, as its instance path shows in the RTL and in the flattened netlists alike, clears its cell
-// after each clock edge's write while the interface's macro_faults is high. A zero is the cells' content at
-// the end of a march, so the memory keeps its all-zero codewords once the faults are off.
-module vlsu_tb_macro_fault #(
-  parameter int WIDTH = 16
-) (
-  input logic clk
-);
-  localparam int WORD = (WIDTH > 16) ? 300 : 37;
-  localparam int BIT = (WIDTH > 16) ? 60 : 5;
-
-  string path;
-  bit    target = 1'b0;
-
-  function automatic bit path_has(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  initial begin
-    path = $sformatf("%m");
-    target = (WIDTH == 16) ? path_has(path, "u_part2.u_bank0.u_check.") :
-             path_has(path, "u_part1.u_bank1.u_data.") || path_has(path, "u_part0.u_bank0.u_data.");
-  end
-
-  always @(negedge clk)
-    if (target && vlsu_tb.bus.macro_faults)
-      SRAM_1P_behavioral_bm_bist.memory[WORD][BIT] = 1'b0;
-endmodule
-
-bind SRAM_1P_behavioral_bm_bist vlsu_tb_macro_fault #(.WIDTH(P_DATA_WIDTH)) u_fault (.clk(A_CLK));

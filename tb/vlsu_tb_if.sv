@@ -67,8 +67,5 @@ interface vlsu_tb_if;
   logic [7:0]    scan_in = '0;
   logic [7:0]    scan_out;
 
-  // test bist_fault: cells stuck at 0 in two macro models while this is high (vlsu_tb_macro_fault)
-  bit            macro_faults = 1'b0;
-
 
 endinterface

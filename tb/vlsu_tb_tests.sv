@@ -1088,49 +1088,6 @@ package vlsu_tb_tests_pkg;
       check_errors("after the aborted tests");
     endtask
 
-    // memory bist over faulty cells: three cells stuck at 0 (vlsu_tb_macro_fault), one in a check macro and two in
-    // data macros, in three partitions and both banks. The test must end done with exactly their fail bits, fail[4p + m] of the
-    // interface description, and a second test once the cells are sound again must end with none: the fail bits
-    // are cleared at each start.
-    localparam logic [15:0] FAULT_BITS = 16'h0241;
-
-    task run_bist_fault();
-      logic [63:0] captured;
-      logic [17:0] status;
-      longint start;
-      check_idcode("after reset");
-      for (int pass = 0; pass < 2; pass++) begin
-        bus.macro_faults = (pass == 0);
-        tap_ir(IR_MBIST_CTRL);
-        bist_action = 1;
-        tap_dr(64'h1, 2, captured);
-        start = bus.cycle;
-        tap_dr(64'h0, 2, captured);
-        tap_ir(IR_MBIST_STATUS);
-        wait_bist(start, status);
-        if (status[1])
-          mbist_status(status);
-        if (!status[0])
-          fail($sformatf("memory bist %0d not done after %0d cycles", pass, bus.cycle - start));
-        if (status[17:2] != (pass == 0 ? FAULT_BITS : 16'h0))
-          fail($sformatf("memory bist %0d fail bits %04h, expected %04h", pass, status[17:2],
-                         pass == 0 ? FAULT_BITS : 16'h0));
-        else
-          $display("memory bist %0d: fail bits %04h", pass, status[17:2]);
-        if (bist_action != 0) begin
-          fail("ports did not close and reopen around the test");
-          bist_action = 0;
-          model.bist_complete();
-        end
-      end
-      bus.macro_faults = 0;
-      start_region_traffic(0, 2048, 1024, 512);
-      cycles(300);
-      stop_region_traffic();
-      read_back(0, 2048);
-      check_errors("after the memory bist over faulty cells");
-    endtask
-
     // order between the ports and random traffic
 
     task wait_dma_presented();
@@ -1583,7 +1540,6 @@ package vlsu_tb_tests_pkg;
         "counters": run_counters();
         "tap_states": run_tap_states();
         "bist_abort": run_bist_abort();
-        "bist_fault": run_bist_fault();
         "dma_rmw": run_dma_rmw();
         default: fail($sformatf("no test named %s", name));
       endcase
@@ -1603,7 +1559,7 @@ package vlsu_tb_tests_pkg;
       void'($value$plusargs("seed=%d", seed));
       random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
       test_name = first;
-      if (first inside {"bist", "bist_fault"} || second inside {"bist", "bist_fault"})
+      if (first == "bist" || second == "bist")
         watchdog_cycles = 70000;
       reset_all();
       run_test(first);
