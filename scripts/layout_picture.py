@@ -56,9 +56,18 @@ def coverage(cell, layer, box, nx, ny):
 
 
 def write_png(path, image):
-    """Write an RGB image (height x width x 3, uint8) as a PNG, top row first."""
+    """Write an RGB image (height x width x 3, uint8) as a PNG, top row first: with a palette where it has at most
+    256 colours, else as RGB."""
     height, width, _ = image.shape
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
+    flat = image.reshape(-1, 3)
+    colours, index = np.unique(flat, axis=0, return_inverse=True)
+    if len(colours) <= 256:
+        pixels = index.reshape(height, width).astype(np.uint8)
+        colour_type = 3
+    else:
+        pixels = image
+        colour_type = 2
+    raw = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
 
     def chunk(kind, data):
         body = kind + data
@@ -66,7 +75,9 @@ def write_png(path, image):
 
     with open(path, "wb") as out:
         out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, colour_type, 0, 0, 0)))
+        if colour_type == 3:
+            out.write(chunk(b"PLTE", colours.astype(np.uint8).tobytes()))
         out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         out.write(chunk(b"IEND", b""))
 
@@ -92,7 +103,8 @@ def main():
             print(f"layout_picture: no {name} layer ({number}/{datatype})")
             continue
         raw = coverage(top, index, box, width, height)
-        cover = np.clip(raw / FULL_COVER, 0.0, 1.0)
+        # four steps of cover keep the PNG small
+        cover = np.round(np.clip(raw / FULL_COVER, 0.0, 1.0) * 4.0) / 4.0
         alpha = 0.85 * cover[:, :, None]
         image = image * (1.0 - alpha) + np.array(colour, dtype=float) * alpha
         drawn += 1
