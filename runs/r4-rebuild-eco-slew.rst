@@ -74,7 +74,69 @@ follows from the RTL and was not proved by a tool.
 Top
 ---
 
-The top's flow and sign-off are still running; this section follows with their results.
+``make top-gds`` ran from 22:53 to 03:01. Synthesis, floorplan, placement and the tree took about an hour beside the
+partition's sign-off; global route (to 00:48) repeated R3's figures to the digit: -1.20 ns after the first route,
+-0.15 ns after the setup repairs, -0.57 ns (TNS -33.61 ns) and hold -0.20 ns after the closing full route, with no
+overflow. Detailed routing (to 01:52) ended with no violation; its check found 3 antenna nets, and one round of
+repair with the new margin left none (15 violations after the round's route, 0 after its repair passes).
+
+The ECO stage (01:52 to 02:54)::
+
+    ECO before
+    worst slack max -0.948
+    worst slack min -0.020
+    tns max -55.336
+    [INFO RSZ-0034] Found 800 slew violations.
+    [INFO RSZ-0039] Resized 475 instances.
+    [INFO RSZ-0038] Inserted 291 buffers in 827 nets.
+    final |  0 |  52 |  28 |  0 |  28 | +0.0% | -0.466 | -344.1 | -7.8 | 34 | u_cmd_port.u_main_gate.u_cell_copy_8/GA
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    ECO cells new or resized: 841
+    [INFO ANT-0002] Found 40 net violations.      (after the ECO's route; 2 after the first round, 0 after the second)
+    [INFO DRT-0199]   Number of violations = 0.
+    point_wires: 0 of 58504 nets hold a point wire
+
+The 800 nets over 0.6 ns were repaired, but the setup repair ended where R3's did (-0.466 ns on the same clock
+gate's enable), so the slew limit moved the other paths and not the worst one. The flow's routed reports on the
+final database (one corner a session, extraction scaled to the corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup, slow (ns)
+     - TNS, slow (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - func
+     - -0.497 (R3: -0.539)
+     - -35.258 (R3: -31.157)
+     - +0.147
+     - +0.037 (R3: -0.010)
+   * - mbist
+     - -0.497
+     - -35.258
+     - +0.147
+     - +0.037
+   * - shift
+     - +3.668
+     - 0
+     - +0.147
+     - +0.037
+
+The worst setup path still ends at the enable of ``u_cmd_port.u_main_gate.u_cell_copy_8``. The partitions' clock
+pins against the mean of the top's registers at the slow corner: ``u_part0`` +0.309 ns, ``u_part1`` -0.096 ns,
+``u_part2`` +0.187 ns, ``u_part3`` -0.230 ns (``reports/clock_routed_slow.txt``; skew of the top's own ``clk``
+registers 0.847 ns over 7,488 pins). The top routed 8,066,187 um of wire with 506,194 vias, at 74% utilization of
+its core.
+
+.. image:: pictures/vlsu_top_routed.png
+   :width: 800
+
+The picture shows the four partitions as frames along the north edge and the crossbar strip below them, its middle
+crowded on Metal5 (red) between the partitions' pin rows.
+
+SIGNOFF_SECTION
 
 Layout pictures
 ---------------
