@@ -270,6 +270,16 @@ run reaches global and detailed routing.
      - 0
      - 0
      - rebuild after the machine was replaced; partition as P11; the top's global route now ends with a full route, the ECO repairs without buffer removal; 8,092,154 um, 74% of the top's core
+   * - R4
+     - ac1ca28 to aece3bc, empty build folder
+     - both levels
+     - partition signed off; top to GDS, sign-off with DRC in a run of its own
+     - -0.497
+     - -35.26
+     - +0.037
+     - 0
+     - 0
+     - ECO holds data slew to 0.6 ns (291 buffers, 475 cells resized); antenna, slew and capacitance now met; setup and one port register's skew open; 8,066,187 um
    * - B1
      - 8345487
      - testbench
@@ -312,4 +322,6 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T7E, T7E2 and T8, the ECO on the routed top and fitted wire values <t7e-t8-top-eco.rst>`_,
 `R1, make signoff from a clean clone <r1-clean-clone-signoff.rst>`_,
 `T9, the top on views over slew <t9-top-slew-views.rst>`_,
-`R2, make signoff with views over slew <r2-clean-clone-table-views.rst>`_.
+`R2, make signoff with views over slew <r2-clean-clone-table-views.rst>`_,
+`R3, rebuild after the machine was replaced <r3-rebuild-grt-overflow.rst>`_,
+`R4, rebuild with the ECO's slew limit <r4-rebuild-eco-slew.rst>`_.

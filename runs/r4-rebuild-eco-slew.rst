@@ -136,7 +136,90 @@ its core.
 The picture shows the four partitions as frames along the north edge and the crossbar strip below them, its middle
 crowded on Metal5 (red) between the partitions' pin rows.
 
-SIGNOFF_SECTION
+Top sign-off
+------------
+
+The kit's DRC decks take over two hours on a die of this size (8,576 s on T7E at ``-j 4``), so DRC ran as a run of
+its own beside all the other groups, each with its own folder, from 03:01:
+
+- ``signoff run signoff/vlsu_top.toml --only drc --out build/signoff/vlsu_top_drc -j 10``
+- ``signoff run signoff/vlsu_top.toml --only`` (every other group) ``--record --out build/signoff/vlsu_top -j 5``,
+  which ended at 03:33::
+
+    PASS  lock, design, size, bench, placement, structure, grid, crossings, coverage, macros, equiv, parasitics,
+          corners, routing, power, gatesim, exceptions, constrained, sdc, rtl, ir, mutants, lvs, levels, goals
+    FAIL  antenna      fail pending/*: nothing fails under the pending row vlsu_top:antenna: remove the row
+    FAIL  electrical   fail pending/*: nothing fails under the pending row vlsu_top:electrical: remove the row
+    OPEN  slack        fail setup/func/slow_1p08V_125C: -0.49703 ns (at least 0), u_scrubber.pending$_DFF_PN0_/Q to
+                       u_cmd_port.u_main_gate.u_cell_copy_8/GATE; 156 of 16978 endpoints miss, by 35.26 ns in all
+                       (the same in mbist)
+    OPEN  clocks       fail port_skew/func/slow_1p08V_125C/clk: 0.56429 ns (at most 0.5),
+                       u_dma_port.word_issued[1]$_DFF_PN0_/CLK at 4.156, mean 3.591; 1 of 1890 port registers over
+                       (the same in mbist)
+    SIGNOFF FAIL vlsu_top (not signed off): 25 passed; failed: antenna, electrical; open: slack, clocks;
+                 not applicable: frozen, rebuilt, faults, record; not run: drc
+
+Antenna and electrical failed only on their stale pending rows: the layout now meets the antenna rule and every
+slew and capacitance limit, and both rows are removed (commit after this run). Hold is met at every corner (+0.037
+ns at fast, ``dma_req_wdata[16]`` into ``u_dma_port.skid_beat[35]``). Power is 181.87 mW, 117.28 mW of it the four
+partitions' macros and logic at their own run's figure; static IR drop 0.558% (6.7 mV) on each rail. The mutants
+group passes with the two survivors described above.
+
+DRC (``build/signoff/vlsu_top_drc``, the kit's main and extra decks) had not ended when this record was
+written. Its verdict is not known; R3's DRC did not end either, and the last top layout whose DRC ended is T7E's,
+which passed.
+
+Failures by class
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - level
+     - count
+     - figure
+   * - setup timing
+     - top
+     - 156 endpoints (func and mbist, slow)
+     - -0.497 ns, TNS -35.26 ns; worst into the command port's clock gate
+   * - clock port skew
+     - top
+     - 1 of 1,890 port registers (func and mbist, slow)
+     - 0.564 ns against 0.5 ns
+   * - floorplan utilization (own check)
+     - partition
+     - 1
+     - 61.0% against 50% to 60%
+   * - mutant survivors (within the bars)
+     - top 2, partition 6
+     - 8
+     - all in the memory BIST's read, write and compare path, or equivalent (one)
+
+Own checks on the top
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make em-check-top EM_TOP_IR_RUN=build/signoff/vlsu_top``
+     - pass: worst VSS Metal1 rail at 27.4% of the LEF limit at 1.25 times the current, TopMetal2 14.3%, the
+       partitions' TopMetal1 pins 4.9%
+   * - ``scripts/check_trunk_rule.py`` on the top
+     - pass: 1,314 trunk nets on the rule (175,614 um)
+   * - ``scripts/check_floorplan.py top``
+     - pass: aspect 2.000, strip utilization 35.2%
+   * - ``make flat-timing``
+     - running when this record was written (after the partition's corner SPEFs)
+   * - ``make top-scan-sim``, ``mbist-sim``, ``mbist-sim-fault``, ``xprop-netlist`` and their self-tests
+     - running when this record was written
+
+The first ``make flat-timing`` stopped on missing inputs (``flat_timing: missing build/vlsu_part/final_rc_slow.spef``),
+since the partition's corner SPEFs are written by ``make part-corner-spef``, which ``make signoff-scripts`` runs first
+and this session's own sequence had left out; it ran again after that target.
+
 
 Layout pictures
 ---------------

@@ -21,19 +21,18 @@ checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DR
 decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
 electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
 utilization exceeds by one point (61.0%), as `signoff/pending` lists. Run R3 rebuilt it again with the same figures
-and SIGNOFF PASS.
+and SIGNOFF PASS, and run R4 once more (28 checks).
 
-The top `vlsu_top` is not signed off. Its current layout is run R3's ([runs/r3-rebuild-grt-overflow.rst](runs/r3-rebuild-grt-overflow.rst)),
-built with make from an empty build folder at commit 68949a3 on the partition views whose input setup and hold are
-tables over slew: global route with no overflow, detailed routing and the ECO stage with no violation, and a GDS
-merged with the partition's. Its full sign-off (`signoff run signoff/vlsu_top.toml --record -j 8`) passes LVS,
-static IR drop (0.55% on each rail), gate-level simulation, equivalence, mutants, routing, power and the constraint
-checks, and misses setup by 0.539 ns on 148 endpoints (worst a cross-die path to the command port's clock gate),
-hold by 0.010 ns on one endpoint, the capacitance limit on one pin (309.3 fF against 300), the antenna rule on one
-net and the port skew on one register (0.571 ns against 0.5). These stand in `signoff/pending`. The earlier top
-layouts (T7E2, on views with single values) met setup and hold in the flow's reports; R3's global route ends with a
-full route of every net, which moved the estimate from -0.15 to -0.57 ns, and the ECO stage holds data slew only to
-the library's limits. The history is in [runs/README.rst](runs/README.rst).
+The top `vlsu_top` is not signed off. Its current layout is run R4's ([runs/r4-rebuild-eco-slew.rst](runs/r4-rebuild-eco-slew.rst)),
+built with make from an empty build folder on the routed partition's views, with the ECO stage holding data slew to
+0.6 ns: global route with no overflow, detailed routing and the ECO stage with no violation and no antenna net, and
+a GDS merged with the partition's. Its sign-off ran as two runs side by side, DRC alone and every other group
+(`signoff run signoff/vlsu_top.toml --only ... --record -j 5`): LVS, static IR drop (0.558% on each rail), antenna,
+slew and capacitance, hold (+0.037 ns), gate-level simulation, equivalence, mutants, routing, power and the
+constraint checks pass; setup misses by 0.497 ns on 156 endpoints (worst a cross-die path to the command port's
+clock gate) and the port skew by one register (0.564 ns against 0.5). These stand in `signoff/pending`. DRC, with the kit's main and extra decks in a run of its own started at 03:01, had not ended when this status was
+written; R3's DRC had not ended either, and the last top DRC verdict is T7E's pass.
+The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
@@ -54,14 +53,14 @@ the library's limits. The history is in [runs/README.rst](runs/README.rst).
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.55% on each rail | R3, 68949a3 |
-| top supply electromigration | 60% of the LEF DC limit at 1.25x | 25.8% (Metal1 rail), 14.3% on TopMetal2 | T7E, e7da444 |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.558% on each rail | R4, ac1ca28 on |
+| top supply electromigration | 60% of the LEF DC limit at 1.25x | 27.4% (VSS Metal1 rail), 14.3% on TopMetal2, 4.9% on the partitions' pins | R4, ac1ca28 on |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
-| top detailed routing | no violation | 0 violations, 8,092,154 um, every net routed again by the ECO stage; one antenna net at sign-off (ratio 291.9 against 200) | R3, 68949a3 |
-| top setup and hold, routed | no violation | setup -0.539 ns (148 endpoints), hold -0.010 ns (1 endpoint), sign-off and flow's reports alike; T7E2 had met both on views with single values | R3, 68949a3 |
+| top detailed routing | no violation | 0 violations, 8,066,187 um, every net routed again by the ECO stage; no antenna net at sign-off | R4, ac1ca28 on |
+| top setup and hold, routed | no violation | setup -0.497 ns (156 endpoints), hold +0.037 ns, sign-off and flow's reports alike; T7E2 had met both on views with single values | R4, ac1ca28 on |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | T7E full run: SIGNOFF FAIL, 28 groups pass (DRC with the main and extra decks, LVS, gatesim, equiv, mutants, IR among them); one capacitance pin (302.7 fF against 300) and one setup endpoint (-0.036 ns) miss. T7E2 (rebuilt by R1): every group that ended passed, DRC did not end | T7E at e7da444, T7E2 at bdbd84e, R1 at cf6256f |
+| top sign-off | SIGNOFF PASS | R4: 25 groups pass (LVS, IR, antenna, electrical, gatesim, equiv, mutants among them; antenna and electrical then failed only on their stale pending rows, since removed); setup (-0.497 ns) and port skew (0.564 ns) open; DRC not ended at this commit (T7E's passed) | R4, ac1ca28 on |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
