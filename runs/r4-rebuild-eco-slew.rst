@@ -212,7 +212,9 @@ Own checks on the top
    * - ``scripts/check_floorplan.py top``
      - pass: aspect 2.000, strip utilization 35.2%
    * - ``make flat-timing``
-     - running when this record was written (after the partition's corner SPEFs)
+     - fail: setup -0.5269 ns at slow in func and mbist (172 endpoints, TNS -49.28 ns); worst out of the partitions
+       (-0.527 ns), into them -0.335 ns; hold met everywhere (+0.0169 ns at fast); shift met. Flat timing reads
+       0.03 ns worse than sign-off's -0.497 ns on the partitions' views
    * - ``make top-scan-sim``, ``mbist-sim``, ``mbist-sim-fault``, ``xprop-netlist`` and their self-tests
      - running when this record was written
 
