@@ -215,8 +215,15 @@ Own checks on the top
      - fail: setup -0.5269 ns at slow in func and mbist (172 endpoints, TNS -49.28 ns); worst out of the partitions
        (-0.527 ns), into them -0.335 ns; hold met everywhere (+0.0169 ns at fast); shift met. Flat timing reads
        0.03 ns worse than sign-off's -0.497 ns on the partitions' views
-   * - ``make top-scan-sim``, ``mbist-sim``, ``mbist-sim-fault``, ``xprop-netlist`` and their self-tests
-     - running when this record was written
+   * - ``make top-scan-sim``
+     - pass: 8 chains of 2,974 to 2,977 flops shifted with 0 wrong and 0 unknown bits (3,376 s of simulation);
+       its self-test was still running when this record was written
+   * - ``make mbist-sim`` and ``make mbist-sim-fault``
+     - pass: all 16 macros in 10,265 cycles; the stuck cell in macro 11 is reported (fail bits 0800)
+   * - ``make xprop-netlist`` and its self-test
+     - pass: 27 control outputs known in 280 samples; the unknown ``vec_cmd_ready`` behind the cut reset is found
+   * - ``make check-floorplan-scan-selftest`` and ``make check-floorplan-selftest``
+     - pass: the cut scan chain and the rotated partition are rejected
 
 The first ``make flat-timing`` stopped on missing inputs (``flat_timing: missing build/vlsu_part/final_rc_slow.spef``),
 since the partition's corner SPEFs are written by ``make part-corner-spef``, which ``make signoff-scripts`` runs first
