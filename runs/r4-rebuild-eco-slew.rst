@@ -217,7 +217,7 @@ Own checks on the top
        0.03 ns worse than sign-off's -0.497 ns on the partitions' views
    * - ``make top-scan-sim``
      - pass: 8 chains of 2,974 to 2,977 flops shifted with 0 wrong and 0 unknown bits (3,376 s of simulation);
-       its self-test was still running when this record was written
+       its self-test passes: the cut in chain 5 is found
    * - ``make mbist-sim`` and ``make mbist-sim-fault``
      - pass: all 16 macros in 10,265 cycles; the stuck cell in macro 11 is reported (fail bits 0800)
    * - ``make xprop-netlist`` and its self-test
