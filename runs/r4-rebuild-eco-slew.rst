@@ -165,9 +165,15 @@ ns at fast, ``dma_req_wdata[16]`` into ``u_dma_port.skid_beat[35]``). Power is 1
 partitions' macros and logic at their own run's figure; static IR drop 0.558% (6.7 mV) on each rail. The mutants
 group passes with the two survivors described above.
 
-DRC (``build/signoff/vlsu_top_drc``, the kit's main and extra decks) had not ended when this record was
-written. Its verdict is not known; R3's DRC did not end either, and the last top layout whose DRC ended is T7E's,
-which passed.
+The DRC run (``build/signoff/vlsu_top_drc``, the kit's main and extra decks) ended at 05:10::
+
+    PASS  drc          3 of 3 items passed, 7731 s
+          note: black boxes, not checked inside: vlsu_part (passed in build/signoff/vlsu_part/report.json)
+          note: density was not checked
+    SIGNOFF PARTIAL vlsu_top (not signed off): 1 passed; not run: (every other group)
+
+With the two runs together, and the stale antenna and electrical rows removed, the top's open items are setup and
+the one register's port skew, both in ``signoff/pending``.
 
 Failures by class
 -----------------
@@ -191,6 +197,10 @@ Failures by class
      - partition
      - 1
      - 61.0% against 50% to 60%
+   * - DRC
+     - top
+     - 0
+     - main and extra decks pass (7,731 s)
    * - mutant survivors (within the bars)
      - top 2, partition 6
      - 8

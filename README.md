@@ -30,8 +30,7 @@ a GDS merged with the partition's. Its sign-off ran as two runs side by side, DR
 (`signoff run signoff/vlsu_top.toml --only ... --record -j 5`): LVS, static IR drop (0.558% on each rail), antenna,
 slew and capacitance, hold (+0.037 ns), gate-level simulation, equivalence, mutants, routing, power and the
 constraint checks pass; setup misses by 0.497 ns on 156 endpoints (worst a cross-die path to the command port's
-clock gate) and the port skew by one register (0.564 ns against 0.5). These stand in `signoff/pending`. DRC, with the kit's main and extra decks in a run of its own started at 03:01, had not ended when this status was
-written; R3's DRC had not ended either, and the last top DRC verdict is T7E's pass.
+clock gate) and the port skew by one register (0.564 ns against 0.5). These stand in `signoff/pending`. DRC with the kit's main and extra decks, in a run of its own, passes (7,731 s).
 The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
@@ -60,7 +59,7 @@ The history is in [runs/README.rst](runs/README.rst).
 | top detailed routing | no violation | 0 violations, 8,066,187 um, every net routed again by the ECO stage; no antenna net at sign-off | R4, ac1ca28 on |
 | top setup and hold, routed | no violation | setup -0.497 ns (156 endpoints), hold +0.037 ns, sign-off and flow's reports alike; T7E2 had met both on views with single values | R4, ac1ca28 on |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | P10, 6b6961e |
-| top sign-off | SIGNOFF PASS | R4: 25 groups pass (LVS, IR, antenna, electrical, gatesim, equiv, mutants among them; antenna and electrical then failed only on their stale pending rows, since removed); setup (-0.497 ns) and port skew (0.564 ns) open; DRC not ended at this commit (T7E's passed) | R4, ac1ca28 on |
+| top sign-off | SIGNOFF PASS | R4: 25 groups pass (LVS, IR, antenna, electrical, gatesim, equiv, mutants among them; antenna and electrical then failed only on their stale pending rows, since removed); DRC (main and extra decks) passes in a run of its own; setup (-0.497 ns) and port skew (0.564 ns) open | R4, ac1ca28 on |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
