@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at RTL freeze: 1,070.88 x 1,353.24 um, sized for 52% utilization at about 1.3:1, held within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 1420000
+max = 1478000

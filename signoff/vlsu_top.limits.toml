@@ -91,3 +91,9 @@ min = 8.0
 [[goal]]
 figure = "bench_load_to_use_cycles"
 max = 7
+
+# outline at RTL freeze: 4,414.08 x 2,207.52 um, four partitions in a row at 2:1, held within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 9549000
+max = 9939000
