@@ -89,6 +89,11 @@ module vlsu_xbar_req
 
   assign scrub_old = scrub_age == 4'(AGE_LIMIT);
 
+  scrub_aged_raised : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !scrub_old || scrub_valid
+  );
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [LANES-1:0]       lanes_half0;
     logic [LANES-1:0]       lanes_half1;
@@ -146,7 +151,11 @@ module vlsu_xbar_req
     assign scrub_want[b] = scrub_valid && (scrub_word[2:0] == 3'(b));
     assign land_ok[b] = (land_count[b] != LAND_W'(LANDING_DEPTH)) || land_release[b];
     assign dma_aged = dma_want[b] && dma_old[b % 2];
-    assign scrub_aged = scrub_want[b] && scrub_old;
+
+    // The scrubber holds a request until it is granted, so an aged request is
+    // still raised and its valid is left out here. It comes from the far end
+    // of the die too late for the vector grant and the E1 hand-over behind it.
+    assign scrub_aged = scrub_old && (scrub_word[2:0] == 3'(b));
     assign vec_ready = vec_want[b] && (e1_store || land_ok[b]);
     assign grant_dma[b] = credit_avail[b] && dma_want[b] && (dma_aged || (!vec_ready && !scrub_want[b]));
     assign grant_scrub[b] = credit_avail[b] && scrub_want[b] && !dma_aged && (scrub_aged || !vec_ready);
