@@ -5,7 +5,10 @@ TOP_RESULTS := $(TOP_ORFS)/results/ihp-sg13g2/vlsu_top/base
 TOP_RTL := $(filter-out rtl/vlsu_part.sv,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
 TOP_SDC := $(TOP_FLOW)/func.sdc $(TOP_FLOW)/shift.sdc $(TOP_FLOW)/mbist.sdc
 TOP_TCL := $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/libraries.tcl $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/chains.tcl
-TOP_OPENROAD := openroad -exit -no_splash -no_init -threads 4
+# Results repeat exactly only at one thread count, so it is pinned. The top's stages run beside the
+# partition's sign-off at 4 threads and its own checks.
+TOP_THREADS := 8
+TOP_OPENROAD := openroad -exit -no_splash -no_init -threads $(TOP_THREADS)
 TOP_CHECK := $(TOP_OPENROAD) -python scripts/check_floorplan.py
 
 # The partition's views come from part-abstract. PART_VIEWS can name another folder of views, and the

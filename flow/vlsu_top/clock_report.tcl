@@ -38,6 +38,7 @@ proc summary {label arrivals} {
   puts [format "%-16s %-5s pins %5d  insertion min %.3f mean %.3f max %.3f ns  skew %.3f ns  early min %.3f ns" \
     $label $::corner [llength $arrivals] [lindex $lates 0] $mean [lindex $lates end] \
     [expr {[lindex $lates end] - [lindex $lates 0]}] [tcl::mathfunc::min {*}$earlies]]
+  dict set ::skews $label [expr {[lindex $lates end] - [lindex $lates 0]}]
   return $mean
 }
 
@@ -61,7 +62,10 @@ foreach clock {tck ctl_clk clk} {
 }
 
 # partitions against the top's registers
+set offsets {}
 foreach pin [get_pins u_part*/clk] {
+  dict set offsets [get_full_name [get_cells -of_objects $pin]] \
+    [expr {[get_property $pin arrival_max_rise] + $internal - [dict get $means clk]}]
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   puts [format "%-16s %-5s clock pin %.3f ns (early %.3f), with the view's %.3f ns inside %.3f ns, %+.3f ns against the top's clk mean" \
@@ -88,3 +92,23 @@ while {[llength $pending]} {
   }
 }
 puts "tree cells $cells (buffers, delay cells and clock gates), nets on the trunk rule $trunks"
+
+# targets of the specification, when asked for
+if {[info exists ::env(CLOCK_SKEW_LIMIT)]} {
+  set misses {}
+  set skew [dict get $skews "registers clk"]
+  if {$skew > $::env(CLOCK_SKEW_LIMIT)} {
+    lappend misses [format "clk registers' skew %.3f ns over %.3f ns" $skew $::env(CLOCK_SKEW_LIMIT)]
+  }
+  if {[dict size $offsets] != 4} { error "expected four partition clock pins, found [dict size $offsets]" }
+  dict for {part offset} $offsets {
+    if {abs($offset) > $::env(CLOCK_OFFSET_LIMIT)} {
+      lappend misses [format "%s %+.3f ns from the registers' mean, beyond %.3f ns" $part $offset $::env(CLOCK_OFFSET_LIMIT)]
+    }
+  }
+  if {[llength $misses]} {
+    puts "clock targets FAIL at $corner: [join $misses {; }]"
+    exit 1
+  }
+  puts "clock targets PASS at $corner"
+}
