@@ -80,7 +80,7 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.inputs
 top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/cts.inputs: $(TOP_BUILD)/3_place.odb FORCE
-	$(call top_inputs,$(TOP_BUILD)/3_place.odb $(TOP_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/func.sdc,$(PART_TIMING))
+	$(call top_inputs,$(TOP_BUILD)/3_place.odb $(TOP_TCL) $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/clock_report.tcl $(TOP_FLOW)/func.sdc,$(PART_TIMING))
 
 # skew and insertion of the top's registers, and the partitions' clock pins with their own latency
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.inputs

@@ -66,15 +66,179 @@ foreach gate [$block getInsts] {
 puts "clock gate copies: $copies"
 detailed_placement
 
-# clock tree
-# The kit's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold 8 sinks at most. ctl_clk is
-# deleted while the tree is built, so that its gate is balanced with the other clock gates of clk and ctl_clk
-# gets its tree below the gate. As a clock of its own it was left 3.2 ns later than clk. The tree is built
-# without a non-default rule, since timing repair can stop on one (ODB-0445), and the trunks get theirs before
-# global routing. Dummy loads are left out, because the builder finds no layout for them on this kit (CTS-0118).
-delete_generated_clock [get_clocks ctl_clk]
+# clock distribution
+# The strip is 4.4 mm long and the clock enters at its east end, so the builder is used only below taps that
+# a designed tree sets out from the floorplan. A trunk runs west from the pin. One binary tree with equal
+# branches feeds eight regions of the strip, and a second one the four partitions' clock pins. In each region
+# the registers and the clock gates hang on separate taps, so that a gate's clock can be set earlier than its
+# neighbours' by the depth of its own subtree. With the builder balancing the whole strip, run R4 read 0.85 ns
+# of skew over the top's registers and the partitions 0.54 ns apart.
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set strip_top 0
+set strip_bottom [expr {1 << 30}]
+foreach row $rows {
+  set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
+  set strip_bottom [expr {min($strip_bottom, [[$row getBBox] yMin])}]
+}
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_width [expr {[$core xMax] - [$core xMin]}]
+set strip_middle [expr {($strip_top + $strip_bottom) / 2}]
+set trunk_y [expr {$strip_top - 3 * $row_height}]
+set spacing [expr {400 * $dbu}]
+set regions 8
+
+proc add_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# a straight run of repeaters at most 400 um apart, each side of a split alike
+proc branch {name input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / double($::spacing))))}]
+  set net $input
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+    set net [add_buffer ${name}_$step sg13g2_buf_16 $net $x $y]
+  }
+  return $net
+}
+
+# sinks of the core clock
+set clock_net [[$block findBTerm clk] getNet]
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+puts "core clock sinks: [llength $register_pins] registers and latches, [llength $gate_pins] clock gates"
+
+# trunk from the pin
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [$pin_box xMin]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set partition_pins [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $partition_pins]
+set part_xs [lmap pin $partition_pins { lindex [$pin getAvgXY] 1 }]
+set part_root_x [expr {([lindex $part_xs 0] + [lindex $part_xs end]) / 2}]
+set trunk [branch clkbuf_trunk $clock_net $pin_x $pin_y $part_root_x $pin_y]
+
+# partition tree
+set part_root [branch clkbuf_part_root $trunk $part_root_x $pin_y $part_root_x $trunk_y]
+set taps {}
+foreach half {0 1} {
+  set pair [lrange $partition_pins [expr {2 * $half}] [expr {2 * $half + 1}]]
+  set half_x [expr {([lindex [[lindex $pair 0] getAvgXY] 1] + [lindex [[lindex $pair 1] getAvgXY] 1]) / 2}]
+  set half_net [branch clkbuf_part_half$half $part_root $part_root_x $trunk_y $half_x $trunk_y]
+  foreach pin $pair {
+    set part [[$pin getInst] getName]
+    set leaf_x [lindex [$pin getAvgXY] 1]
+    set leaf_net [branch clkbuf_part_branch_$part $half_net $half_x $trunk_y $leaf_x $trunk_y]
+    set tap [add_buffer clkbuf_$part sg13g2_buf_16 $leaf_net $leaf_x [expr {$trunk_y - 2 * $row_height}]]
+    $pin connect $tap
+    dict set taps $part clkbuf_$part
+  }
+}
+
+# register tree
+set centre_x [expr {$core_x + $core_width / 2}]
+set register_root [branch clkbuf_register_root $trunk $part_root_x $pin_y $centre_x $strip_middle]
+set nodes [list [list $register_root $centre_x]]
+for {set level 1} {$level <= 3} {incr level} {
+  set offset [expr {$core_width / double(1 << ($level + 1))}]
+  set next {}
+  foreach node $nodes {
+    lassign $node net x
+    foreach side {-1 1} {
+      set child_x [expr {$x + $side * $offset}]
+      set name clkbuf_h${level}_[expr {int($child_x / $dbu)}]
+      lappend next [list [branch $name $net $x $strip_middle $child_x $strip_middle] $child_x]
+    }
+  }
+  set nodes $next
+}
+set nodes [lsort -real -index 1 $nodes]
+
+# region taps
+set region_width [expr {$core_width / double($regions)}]
+set clock_roots {}
+set register_taps {}
+set gate_taps {}
+for {set region 0} {$region < $regions} {incr region} {
+  lassign [lindex $nodes $region] net x
+  set net [add_buffer clkbuf_region$region sg13g2_buf_16 $net $x [expr {$strip_middle - 2 * $row_height}]]
+  set register_net [add_buffer clkbuf_region${region}_registers sg13g2_buf_16 $net $x $strip_middle]
+  set gate_net [add_buffer clkbuf_region${region}_gates sg13g2_buf_16 $net $x [expr {$strip_middle + 2 * $row_height}]]
+  lappend register_taps clkbuf_region${region}_registers
+  lappend gate_taps clkbuf_region${region}_gates
+  lappend clock_roots [$register_net getName] [$gate_net getName]
+  set register_nets($region) $register_net
+  set gate_nets($region) $gate_net
+}
+proc region_of {iterm} {
+  set x [lindex [$iterm getAvgXY] 1]
+  return [expr {min($::regions - 1, max(0, int(($x - $::core_x) / $::region_width)))}]
+}
+foreach iterm $register_pins {
+  $iterm disconnect
+  $iterm connect $register_nets([region_of $iterm])
+}
+for {set region 0} {$region < $regions} {incr region} { set region_gates($region) {} }
+# The control clock's gate drives 362 registers, whose tree is deeper than any other gate's, so it takes its
+# clock from the region's tap ahead of the other gates.
+foreach iterm $gate_pins {
+  set region [region_of $iterm]
+  $iterm disconnect
+  if {[[$iterm getInst] getName] eq "u_ctl_clock.u_cell"} {
+    $iterm connect [[[$block findInst clkbuf_region$region] findITerm X] getNet]
+    lappend clock_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    continue
+  }
+  $iterm connect $gate_nets($region)
+  lappend region_gates($region) [[$iterm getInst] getName]
+  lappend clock_roots [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+set clock_roots [lsort -unique $clock_roots]
+
+# the TAP clock, with the inverter ahead of its falling-edge flops
 repair_clock_inverters
+set pending [list [[$block findBTerm tck] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  lappend clock_roots [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^sg13g2_(inv|buf)_} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+}
+puts "clock distribution: [llength $nodes] region nodes, [dict size $taps] partition taps, [llength $clock_roots] nets for the builder"
+
+# trees below the taps
+# The kit's Liberty allows a fanout of 8 on clock nets too, so leaf clusters hold 8 sinks at most. ctl_clk is
+# deleted while the trees are built, since the builder stops at a generated clock. The trees are built without
+# a non-default rule, because timing repair can stop on one (ODB-0445), and the trunks get theirs before global
+# routing. Dummy loads are left out, because the builder finds no layout for them on this kit (CTS-0118).
+delete_generated_clock [get_clocks ctl_clk]
 clock_tree_synthesis \
+  -clk_nets [join $clock_roots " "] \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -tree_buf sg13g2_buf_8 \
@@ -87,111 +251,10 @@ clock_tree_synthesis \
   -apply_ndr none \
   -dont_use_dummy_load
 
-proc add_buffer {name master input x y} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_out]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-# a delay cell ahead of clock pins that share one net, placed at the first of them
-proc delay_before {iterms} {
-  set first [lindex $iterms 0]
-  set location [[$first getInst] getLocation]
-  set output [add_buffer clkdelay_[incr ::delays] sg13g2_dlygate4sd3_1 [$first getNet] {*}$location]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $output
-  }
-}
-
-# partition trunk
-# Repeaters at most 400 um apart run west from the clock pin along the strip's top rows, and a tap buffer
-# under each partition drives its clock pin.
-set strip_top 0
-foreach row [$block getRows] {
-  set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
-}
-set trunk_y [expr {$strip_top - 3 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set spacing [expr {400 * $dbu}]
-set clock_net [[$block findBTerm clk] getNet]
-set tree_roots {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} { lappend tree_roots $iterm }
-}
-set x [[[lindex [[$block findBTerm clk] getBPins] 0] getBBox] xMin]
-set net $clock_net
-set repeaters 0
-set taps {}
-foreach pin [lsort -decreasing -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $partition_pins] {
-  set tap_x [lindex [$pin getAvgXY] 1]
-  while {$x - $tap_x > $spacing} {
-    set x [expr {$x - $spacing}]
-    set net [add_buffer clkbuf_trunk_[incr repeaters] sg13g2_buf_16 $net $x $trunk_y]
-  }
-  set part [[$pin getInst] getName]
-  set tap [add_buffer clkbuf_$part sg13g2_buf_16 $net $tap_x [expr {$trunk_y - 2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]]
-  $pin connect $tap
-  dict set taps $part clkbuf_$part
-}
-puts "partition trunk: $repeaters repeaters, [dict size $taps] taps"
-estimate_parasitics -placement
-
-# partition balance
-# A partition's registers see its clock pin's arrival plus the view's own insertion, taken midway between its
-# earliest and latest registers. Delay cells go ahead of each tap until that sum lies within half a delay cell
-# of the top registers' mean arrival at the slow corner. Where a partition is later than the registers, they go
-# ahead of the tree's root instead.
-set internal [view_clock_latency [glob $part_views/*slow*.lib]]
-set_propagated_clock [all_clocks]
-
-# Clock wires are estimated on Metal4 from here on. With the platform's clock wire, run T3's tree read its
-# registers 0.61 ns later than extracted after routing and the partitions 0.2 to 0.6 ns too early against them.
-# On Metal4 the same tree gave each partition's offset from the registers' mean within 0.07 ns of the extracted one.
-set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
-proc register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-set delays 0
-set step 0.6
-for {set round 0} {$round < 20} {incr round} {
-  set mean [register_mean]
-  set changed 0
-  set latest 0.0
-  dict for {part tap} $taps {
-    set arrival [expr {[get_property [get_pins $part/clk] arrival_max_rise] + $internal}]
-    set latest [expr {max($latest, $arrival)}]
-    if {$mean - $arrival > $step / 2} {
-      delay_before [list [[$block findInst $tap] findITerm A]]
-      incr changed
-    }
-  }
-  if {!$changed && $latest - $mean > $step / 2} {
-    delay_before $tree_roots
-    incr changed
-  }
-  if {!$changed} break
-  estimate_parasitics -placement
-}
-puts "clock delay cells: $delays"
-set mean [register_mean]
-dict for {part tap} $taps {
-  puts [format "%s clock pin %.3f ns, with the view's %.3f ns inside, against the registers' mean %.3f ns" $part \
-    [get_property [get_pins $part/clk] arrival_max_rise] $internal $mean]
-}
+# balance
+# TREE_DATABASE keeps the trees before balancing, so that clock_balance.tcl can be tried on it alone.
+if {[info exists ::env(TREE_DATABASE)]} { write_db $::env(TREE_DATABASE) }
+source $::env(TOP_FLOW)/clock_balance.tcl
 estimate_parasitics -placement
 detailed_placement
 
