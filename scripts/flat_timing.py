@@ -19,12 +19,12 @@ def partition_instances(rtl, module):
 
 
 def read_result(path):
-    found = {"problem": [], "crossing": [], "reference": []}
+    found = {"problem": [], "crossing": [], "reference": [], "boundary": []}
     if not path.exists():
         return found
     for line in path.read_text().splitlines():
         key, _, rest = line.partition(" ")
-        if key in ("problem", "crossing", "reference"):
+        if key in ("problem", "crossing", "reference", "boundary"):
             found[key].append(rest)
         else:
             found[key] = rest
@@ -80,6 +80,7 @@ def main():
     # one corner and one mode a session
     rows = []
     crossings = []
+    boundaries = []
     failures = []
     wall = {}
     libraries = {}
@@ -123,6 +124,17 @@ def main():
                 crossings.append([mode, corner, group, check, worst, count])
                 if worst != "none" and float(worst) < 0:
                     failures.append(f"{label}: {group} {check} worst {worst} ns")
+            for text in found["boundary"]:
+                fields = text.split()
+                if len(fields) == 2 and fields[1] == "none":
+                    continue
+                if len(fields) != 9:
+                    failures.append(f"{label}: unreadable boundary line: {text}")
+                    continue
+                instance, slack, launch, at_pin, arrival, required, origin, pin, end = fields
+                launch, at_pin, arrival, required = map(float, (launch, at_pin, arrival, required))
+                boundaries.append([mode, corner, instance, slack, f"{launch:.3f}", f"{at_pin - launch:.3f}",
+                                   f"{arrival - at_pin:.3f}", f"{required:.3f}", origin, end])
             if "done" in found:
                 groups = {(text.split()[0], text.split()[1]) for text in found["crossing"] if text.split()[3] != "0"}
                 for group in ("into_partition", "out_of_partition"):
@@ -141,6 +153,12 @@ def main():
     lines += table(header, rows)
     lines.append("")
     lines += table(["mode", "corner", "group", "check", "worst", "endpoints"], crossings)
+    lines.append("")
+    lines.append("worst setup path out of each partition: arrival at its start point (launch clock and clock to")
+    lines.append("output), the time within the partition up to its last cell, the time from there to the endpoint,")
+    lines.append("and the required time (ns)")
+    lines += table(["mode", "corner", "partition", "slack", "start", "inside", "outside", "required", "from",
+                    "to"], boundaries)
     lines.append("")
     for (mode, corner), text in references.items():
         lines.append(f"port budget reference, {mode} {corner}: {text}")

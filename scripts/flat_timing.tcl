@@ -236,6 +236,37 @@ foreach side {max min} {
   crossing to_top_outputs $side -to [all_outputs]
 }
 
+# worst setup path out of each partition, split at the last pin inside it: the arrival at the start point,
+# there and at the endpoint, and the required time
+foreach name $instances {
+  set outputs [get_pins -quiet $name/* -filter "direction==output"]
+  set paths [find_timing_paths -path_delay max -through $outputs -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    record boundary $name none
+    continue
+  }
+  set path [lindex $paths 0]
+  set points [get_property $path points]
+  set boundary ""
+  foreach point $points {
+    set pin [get_full_name [get_property $point pin]]
+    if {[string first $name/ $pin] == 0} {
+      set boundary [list $pin [get_property $point arrival]]
+    }
+  }
+  if {$boundary eq ""} {
+    record problem "the worst path out of $name has no pin inside it"
+    incr problems
+    continue
+  }
+  set launch [get_property [lindex $points 0] arrival]
+  set arrival [get_property [lindex $points end] arrival]
+  set slack [get_property $path slack]
+  record boundary $name [format "%.4f %.4f %.4f %.4f %.4f" $slack $launch [lindex $boundary 1] $arrival \
+    [expr {$arrival + $slack}]] [get_full_name [get_property [lindex $points 0] pin]] [lindex $boundary 0] \
+    [get_full_name [get_property [lindex $points end] pin]]
+}
+
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3
 if {[llength $boundary_in]} {
