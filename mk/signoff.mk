@@ -40,7 +40,7 @@ SELFTEST_STEPS := flat-timing-selftest em-check-selftest signoff-stages-selftest
 PART_CHECK_STEPS := sim-cells part-scan-sim part-scan-sim-selftest check-floorplan-final-part check-trunk-rule-part \
   check-trunk-rule-selftest
 PART_HANDOFF_STEPS := em-check-part handoff-part
-TOP_CHECK_STEPS := check-clocks check-clocks-selftest em-check-top mbist-sim mbist-sim-fault xprop-netlist xprop-netlist-selftest flat-timing \
+TOP_CHECK_STEPS := check-clocks check-clocks-selftest em-check-top em-merged-grid em-merged-grid-selftest mbist-sim mbist-sim-fault xprop-netlist xprop-netlist-selftest flat-timing \
   check-floorplan-final-top check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule-top handoff-top
 TOP_SCAN_STEPS := top-scan-sim top-scan-sim-selftest
 SIGNOFF_STAGES := part-build top-cts top-gds part-signoff top-drc top-signoff $(SELFTEST_STEPS) $(PART_CHECK_STEPS) \
@@ -134,7 +134,7 @@ signoff-top: top-gds
 signoff-scripts: part-scan-sim part-scan-sim-selftest top-scan-sim top-scan-sim-selftest mbist-sim mbist-sim-fault \
   xprop-netlist xprop-netlist-selftest part-corner-spef flat-timing flat-timing-selftest em-check em-check-selftest \
   check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest \
-  check-clocks check-clocks-selftest
+  check-clocks check-clocks-selftest em-merged-grid em-merged-grid-selftest
 
 part-scan-sim-selftest: build/vlsu_part/final.odb
 	scripts/scan_shift_sim_selftest.sh build/vlsu_part/final.v build/vlsu_part/final.odb build/vlsu_part/scan_sim_selftest
