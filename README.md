@@ -91,7 +91,7 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make top-place` | top: synthesis, floorplan, power grid, placement, timing reports, floorplan check |
 | `make top-gds` | top: clock tree, global and detailed routing, the ECO stage on the routed database (`flow/vlsu_top/eco.tcl`; `TOP_ECO=0` leaves it out), the final database, and GDS merged with the partition's GDS |
 | `make top-fit-rc` | fits each layer's wire capacitance and resistance to the built top's routed DEF and extraction (`scripts/fit_layer_rc.py`), to compare with `flow/vlsu_top/layer_rc.tcl` |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, and the checks below |
+| `make signoff` | both levels from their sources to GDS, `signoff run` on each and the checks below, in stages side by side at fixed thread counts; each stage's wall time and status go to `build/signoff/stages.tsv` (`SIGNOFF_DRY=1` tries the schedule with sleeps) |
 | `make handoff` | the views for integration in `build/handoff/LEVEL/`: GDS, LEF abstract, Liberty at the slow, fast and typical corners (input setup and hold over slew), netlist, SPEF per corner and SDC per mode |
 | `make early` | `signoff run --early` on both placed levels |
 | `make check-floorplan` | floorplan and scan targets of both levels |
@@ -101,6 +101,8 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make mbist-sim`, `make mbist-sim-fault` | memory BIST of all sixteen macros through the TAP, and a run with a faulty macro that must fail |
 | `make flat-timing` | setup and hold across both levels in one sta session a mode and corner |
 | `make em-check` | supply current density at 1.25 times the workload's power against 60% of the LEF's DC limit |
+| `make em-merged-grid` | the same over one grid of the top and its four partitions, fed from the five taps of each rail |
+| `make check-clocks` | the routed top's clock skew and each partition's offset against the specification's targets |
 | `make check-trunk-rule` | double-width clock trunks on the routed nets |
 | `make model` | the two Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
