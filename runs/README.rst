@@ -325,3 +325,13 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R2, make signoff with views over slew <r2-clean-clone-table-views.rst>`_,
 `R3, rebuild after the machine was replaced <r3-rebuild-grt-overflow.rst>`_,
 `R4, rebuild with the ECO's slew limit <r4-rebuild-eco-slew.rst>`_.
+   * - R5
+     - a933d56
+     - vlsu_top
+     - routed, ECO, GDS; sign-off partly (r5-top-clock-distribution.rst)
+     - -0.275
+     - -0.68
+     - +0.049
+     - none
+     - 0 (flow)
+     - 8,012,593 um of wire, register skew 0.246 ns
