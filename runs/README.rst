@@ -300,6 +300,16 @@ run reaches global and detailed routing.
      -
      -
      - all pass, 8 elements per cycle, load-to-use 7
+   * - R5
+     - a933d56
+     - vlsu_top
+     - routed, ECO, GDS; sign-off partly (r5-top-clock-distribution.rst)
+     - -0.275
+     - -0.68
+     - +0.049
+     - none
+     - 0 (flow)
+     - 8,012,593 um of wire, register skew 0.246 ns
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -324,14 +334,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T9, the top on views over slew <t9-top-slew-views.rst>`_,
 `R2, make signoff with views over slew <r2-clean-clone-table-views.rst>`_,
 `R3, rebuild after the machine was replaced <r3-rebuild-grt-overflow.rst>`_,
-`R4, rebuild with the ECO's slew limit <r4-rebuild-eco-slew.rst>`_.
-   * - R5
-     - a933d56
-     - vlsu_top
-     - routed, ECO, GDS; sign-off partly (r5-top-clock-distribution.rst)
-     - -0.275
-     - -0.68
-     - +0.049
-     - none
-     - 0 (flow)
-     - 8,012,593 um of wire, register skew 0.246 ns
+`R4, rebuild with the ECO's slew limit <r4-rebuild-eco-slew.rst>`_,
+`R5, the designed clock distribution <r5-top-clock-distribution.rst>`_.
