@@ -131,8 +131,8 @@ $(PART_BUILD)/final.gds: $(PART_BUILD)/final.odb
 
 part-gds: $(PART_BUILD)/final.gds
 
-# The routed partition's parasitics at each corner's scale, for flat timing. The partition's own reports and its
-# views keep the nominal final.spef.
+# The routed partition's parasitics at each corner's scale (final_rc.spef nominal, for typ), for its timing views,
+# flat timing and the hand-off. The partition's own stage reports read the nominal final.spef.
 $(PART_BUILD)/final_rc_slow.spef: $(PART_BUILD)/final.odb scripts/corner_spef.tcl flow/vlsu_top/rc.tcl flow/vlsu_top/finish.tcl
 	DATABASE=$(PART_BUILD)/final.odb PREFIX=$(PART_BUILD)/final_rc $(PART_OPENROAD) scripts/corner_spef.tcl \
 	  > $(PART_BUILD)/final_rc.log 2>&1 || { tail -20 $(PART_BUILD)/final_rc.log; exit 1; }
@@ -149,15 +149,19 @@ part-views: $(PART_BUILD)/final.gds
 	cp $(PART_BUILD)/final.v $(PART_BUILD)/views/vlsu_part.v
 	cp $(PART_BUILD)/final.spef $(PART_BUILD)/views/vlsu_part.spef
 
-PART_ABSTRACT_SPEF := $(if $(filter %final.odb,$(PART_ABSTRACT_DB)),$(PART_BUILD)/final.spef)
+# Each corner's view reads that corner's parasitics: final_rc_slow.spef (capacitance x1.12), final_rc_fast.spef
+# (x0.88) and the nominal final_rc.spef for typ.
+PART_ABSTRACT_RC := $(if $(filter %final.odb,$(PART_ABSTRACT_DB)),$(PART_BUILD)/final_rc)
+PART_ABSTRACT_SPEFS := $(if $(PART_ABSTRACT_RC),$(PART_ABSTRACT_RC).spef $(PART_ABSTRACT_RC)_slow.spef $(PART_ABSTRACT_RC)_fast.spef)
 
-$(PART_BUILD)/views/abstract.inputs: $(PART_ABSTRACT_DB) FORCE
-	$(call part_inputs,$(PART_ABSTRACT_DB) $(PART_ABSTRACT_SPEF) $(PART_FLOW)/common.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/func.sdc scripts/view_slew_tables.py)
+$(PART_BUILD)/views/abstract.inputs: $(PART_ABSTRACT_DB) $(if $(PART_ABSTRACT_RC),$(PART_ABSTRACT_RC)_slow.spef) FORCE
+	$(call part_inputs,$(PART_ABSTRACT_DB) $(PART_ABSTRACT_SPEFS) $(PART_FLOW)/common.tcl $(PART_FLOW)/abstract.tcl $(PART_FLOW)/func.sdc scripts/view_slew_tables.py)
 
 # one corner a session, so that each view keeps its own corner's delays
 $(PART_BUILD)/views/vlsu_part.lef: $(PART_BUILD)/views/abstract.inputs
 	for corner in slow fast typ; do \
-	  CORNER=$$corner DATABASE=$(PART_ABSTRACT_DB) $(if $(PART_ABSTRACT_SPEF),SPEF=$(PART_ABSTRACT_SPEF)) $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART_BUILD)/views/abstract_$$corner.log 2>&1 \
+	  spef=$(PART_ABSTRACT_RC)$$(test $$corner = typ || echo _$$corner).spef; \
+	  CORNER=$$corner DATABASE=$(PART_ABSTRACT_DB) $(if $(PART_ABSTRACT_RC),SPEF=$$spef) $(PART_OPENROAD) $(PART_FLOW)/abstract.tcl > $(PART_BUILD)/views/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PART_BUILD)/views/abstract_$$corner.log; exit 1; }; \
 	done
 

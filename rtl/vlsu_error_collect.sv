@@ -35,15 +35,28 @@ module vlsu_error_collect
   logic                         event_any;
   logic                         event_clk;
 
-  logic [SLOTS-1:0]             double_valid;
   logic [SLOTS-1:0]             double_rmw;
   logic [SLOTS-1:0][1:0]        double_source;
   logic [SLOTS-1:0][ROW_W-1:0]  double_row;
+  logic [SLOTS-1:0][3:0]        double_half;
+  logic [3:0]                   double_head;
+  logic [3:0]                   double_tail;
+  logic [4:0]                   double_used;
+  logic [4:0]                   double_free;
+  logic [4:0]                   double_accepted;
+  logic                         double_pop;
+  logic [SLOTS-1:0][4:0]        double_rank;
+  logic [SLOTS-1:0]             double_take;
+  logic [SLOTS/4-1:0][2:0]      group_count;
+  logic [SLOTS/4-1:0][4:0]      group_base;
+  logic [SLOTS-1:0]             entry_write;
+  logic [SLOTS-1:0][SLOTS-1:0]  entry_pick;
+  logic [SLOTS-1:0][ROW_W+2:0]  entry_record;
+  logic [SLOTS-1:0][3:0]        entry_half;
   logic                         single_valid;
   logic [17:0]                  single_record;
 
   logic                         out_free;
-  logic [SLOTS-1:0]             double_drain;
   logic                         single_drain;
   logic                         record_next_valid;
   logic [17:0]                  record_next;
@@ -80,24 +93,19 @@ module vlsu_error_collect
     event_source <= err_source;
   end
 
-  // drain order: lowest pending double first, then the single record
+  // drain order: oldest double first, then the single record
   assign out_free = !log_valid || log_ready;
+  assign double_pop = out_free && (double_used != '0);
 
   always_comb begin
-    double_drain = '0;
     single_drain = 1'b0;
     record_next_valid = 1'b0;
     record_next = '0;
-    for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (double_valid[i]) begin
-        double_drain = '0;
-        double_drain[i] = out_free;
-        record_next_valid = 1'b1;
-        record_next = {double_rmw[i] ? KIND_RMW_DOUBLE : KIND_READ_DOUBLE, double_source[i],
-                       double_row[i], 4'(i)};
-      end
-    end
-    if (!record_next_valid && single_valid) begin
+    if (double_used != '0) begin
+      record_next_valid = 1'b1;
+      record_next = {double_rmw[double_head] ? KIND_RMW_DOUBLE : KIND_READ_DOUBLE, double_source[double_head],
+                     double_row[double_head], double_half[double_head]};
+    end else if (single_valid) begin
       single_drain = out_free;
       record_next_valid = 1'b1;
       record_next = single_record;
@@ -118,36 +126,72 @@ module vlsu_error_collect
     end
   end
 
-  // one pending double per bank half
+  // double records queue in arrival order, the lowest bank half first within
+  // a cycle, and are lost only while all entries are taken. the rank of an
+  // arrival is summed in groups of four to keep the count shallow.
   always_comb begin
-    double_lost = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (event_double[i] && double_valid[i] && !double_drain[i]) begin
-        double_lost = 1'b1;
-      end
+    for (int g = 0; g < SLOTS / 4; g++) begin
+      group_count[g] = 3'(event_double[4 * g]) + 3'(event_double[4 * g + 1])
+                       + 3'(event_double[4 * g + 2]) + 3'(event_double[4 * g + 3]);
     end
+    group_base[0] = '0;
+    group_base[1] = 5'(group_count[0]);
+    group_base[2] = 5'(group_count[0]) + 5'(group_count[1]);
+    group_base[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
+    double_events = group_base[3] + 5'(group_count[3]);
+    double_free = 5'(SLOTS) - double_used + 5'(double_pop);
+    for (int i = 0; i < SLOTS; i++) begin
+      double_rank[i] = group_base[i / 4];
+      for (int j = 4 * (i / 4); j < i; j++) begin
+        double_rank[i] = double_rank[i] + 5'(event_double[j]);
+      end
+      double_take[i] = event_double[i] && (double_rank[i] < double_free);
+    end
+    double_lost = double_events > double_free;
+    double_accepted = double_lost ? double_free : double_events;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      double_valid <= '0;
+      double_head <= '0;
+      double_tail <= '0;
+      double_used <= '0;
     end else begin
+      double_head <= double_head + 4'(double_pop);
+      double_tail <= double_tail + 4'(double_accepted);
+      double_used <= double_used - 5'(double_pop) + double_accepted;
+    end
+  end
+
+  // each arrival goes to its own entry, so an entry takes at most one. the
+  // two halves of a bank share its row and source, so an entry selects a bank.
+  always_comb begin
+    for (int e = 0; e < SLOTS; e++) begin
+      entry_pick[e] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        if (event_double[i] && (!double_valid[i] || double_drain[i])) begin
-          double_valid[i] <= 1'b1;
-        end else if (double_drain[i]) begin
-          double_valid[i] <= 1'b0;
+        entry_pick[e][i] = double_take[i] && (4'(double_rank[i]) == 4'(4'(e) - double_tail));
+      end
+      entry_write[e] = entry_pick[e] != '0;
+      entry_record[e] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (entry_pick[e][2 * b] || entry_pick[e][2 * b + 1]) begin
+          entry_record[e] = entry_record[e] | {event_write[b], event_source[b], event_row[b]};
+        end
+      end
+      entry_half[e] = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (entry_pick[e][i]) begin
+          entry_half[e] = entry_half[e] | 4'(i);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (event_double[i] && (!double_valid[i] || double_drain[i])) begin
-        double_rmw[i] <= event_write[i / 2];
-        double_source[i] <= event_source[i / 2];
-        double_row[i] <= event_row[i / 2];
+    for (int e = 0; e < SLOTS; e++) begin
+      if (entry_write[e]) begin
+        {double_rmw[e], double_source[e], double_row[e]} <= entry_record[e];
+        double_half[e] <= entry_half[e];
       end
     end
   end
@@ -183,10 +227,8 @@ module vlsu_error_collect
   // counters
   always_comb begin
     single_events = '0;
-    double_events = '0;
     for (int i = 0; i < SLOTS; i++) begin
       single_events = single_events + 5'(event_single[i]);
-      double_events = double_events + 5'(event_double[i]);
     end
   end
 

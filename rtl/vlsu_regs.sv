@@ -2,7 +2,6 @@ module vlsu_regs (
   input  logic        clk,
   input  logic        ctl_clk,
   input  logic        ctl_rst_n,
-  input  logic        ctl_rst_core_n,
   input  logic        core_rst_n,
   input  logic        ctl_clk_en,
 
@@ -136,14 +135,14 @@ module vlsu_regs (
 
   assign core_write = write_now & ctl_cycle_start;
 
-  always_ff @(posedge clk or negedge ctl_rst_core_n)
-    if (!ctl_rst_core_n)
+  always_ff @(posedge clk or negedge ctl_rst_n)
+    if (!ctl_rst_n)
       cfg_scrub_enable <= 1'b0;
     else if (core_write & (write_index == REG_CTRL) & write_strb[0])
       cfg_scrub_enable <= write_data[0];
 
-  always_ff @(posedge clk or negedge ctl_rst_core_n)
-    if (!ctl_rst_core_n) begin
+  always_ff @(posedge clk or negedge ctl_rst_n)
+    if (!ctl_rst_n) begin
       cfg_scrub_interval <= 16'h03ff;
     end else if (core_write & (write_index == REG_SCRUB_INTERVAL)) begin
       if (write_strb[0])
@@ -152,17 +151,26 @@ module vlsu_regs (
         cfg_scrub_interval[15:8] <= write_data[15:8];
     end
 
-  // a write in the same cycle as an injection arms again, because the
-  // injection belongs to the earlier mask
-  always_ff @(posedge clk or negedge ctl_rst_core_n)
-    if (!ctl_rst_core_n) begin
+  // inject_taken comes a cycle after the injection, so a pulse just after a
+  // write belongs to the earlier mask and leaves the new one armed
+  logic inject_write;
+  logic inject_written;
+
+  assign inject_write = core_write & (write_index == REG_ECC_INJECT) & write_strb[0];
+
+  always_ff @(posedge clk or negedge ctl_rst_n)
+    if (!ctl_rst_n) begin
       inject_mask <= 7'd0;
       inject_armed <= 1'b0;
-    end else if (core_write & (write_index == REG_ECC_INJECT) & write_strb[0]) begin
-      inject_mask <= write_data[6:0];
-      inject_armed <= |write_data[6:0];
-    end else if (inject_taken) begin
-      inject_armed <= 1'b0;
+      inject_written <= 1'b0;
+    end else begin
+      inject_written <= inject_write;
+      if (inject_write) begin
+        inject_mask <= write_data[6:0];
+        inject_armed <= |write_data[6:0];
+      end else if (inject_taken & !inject_written) begin
+        inject_armed <= 1'b0;
+      end
     end
 
   // clear pulses to the collector

@@ -78,16 +78,35 @@ module vlsu_top
   localparam int LANDING_DEPTH = 5;
 
   // resets and control clock
+  logic part_rst_n;
+  logic core_rst_stage;
   logic core_rst_n;
   logic ctl_rst_sync_n;
-  logic ctl_rst_core_n;
   logic ctl_clk;
 
   vlsu_reset_sync u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (part_rst_n)
+  );
+
+  // The partitions register their reset at the pin, so the top's own registers
+  // take it through one more flop. Both levels then reset at the same edges,
+  // however short the pulse, and no response from before a reset is sampled.
+  sg13g2_dfrbp_1 u_core_reset_stage (
+    .CLK     (clk),
+    .D       (part_rst_n),
+    .RESET_B (1'b1),
+    .Q       (core_rst_stage),
+    .Q_N     ()
+  );
+
+  sg13g2_mux2_1 u_core_reset_bypass (
+    .A0 (core_rst_stage),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (core_rst_n)
   );
 
   vlsu_clock_gate u_ctl_clock (
@@ -102,13 +121,6 @@ module vlsu_top
     .rst_in_n  (ctl_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ctl_rst_sync_n)
-  );
-
-  vlsu_reset_sync u_ctl_core_reset (
-    .clk       (clk),
-    .rst_in_n  (ctl_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ctl_rst_core_n)
   );
 
   // command port and lane addresses
@@ -401,7 +413,7 @@ module vlsu_top
 
   vlsu_part u_part0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n),
     .req_valid      (part_req_valid[0]),
     .req_write      (part_req_write[0]),
     .req_row        (part_req_row[0]),
@@ -436,7 +448,7 @@ module vlsu_top
 
   vlsu_part u_part1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n),
     .req_valid      (part_req_valid[1]),
     .req_write      (part_req_write[1]),
     .req_row        (part_req_row[1]),
@@ -471,7 +483,7 @@ module vlsu_top
 
   vlsu_part u_part2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n),
     .req_valid      (part_req_valid[2]),
     .req_write      (part_req_write[2]),
     .req_row        (part_req_row[2]),
@@ -506,7 +518,7 @@ module vlsu_top
 
   vlsu_part u_part3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (part_rst_n),
     .req_valid      (part_req_valid[3]),
     .req_write      (part_req_write[3]),
     .req_row        (part_req_row[3]),
@@ -636,7 +648,6 @@ module vlsu_top
     .clk                (clk),
     .ctl_clk            (ctl_clk),
     .ctl_rst_n          (ctl_rst_sync_n),
-    .ctl_rst_core_n     (ctl_rst_core_n),
     .core_rst_n         (core_rst_n),
     .ctl_clk_en         (ctl_clk_en),
     .axi_awvalid        (axi_awvalid),
