@@ -35,7 +35,7 @@ The plan was reviewed twice before design work, against the requirements only. E
    * - R5
      - serious
      - An asynchronous ``rst_n`` in mid-traffic cleared the registers that drive ``A_MEN``, ``A_WEN`` and ``A_ADDR`` inside the macro's setup and hold window, so the data and check macros could disagree. ``ctl_rst_n`` changed configuration under core logic on synchronous paths.
-     - The registers that drive the macros are reset through the synchronized reset (see S1). The core takes configuration through registers held by a copy of ``ctl_rst_n`` synchronized to ``clk``. The scratchpad keeps its contents through each reset alone.
+     - The registers that drive the macros are reset through the synchronized reset (see S1). The core takes configuration through registers on ``clk`` that share the control domain's synchronized reset. The scratchpad keeps its contents through each reset alone.
      - testbench runs reset_core and reset_control (each reset alone in mid-traffic, then a read of all written data and an access in the first cycle after release)
    * - R6
      - serious
@@ -90,7 +90,7 @@ The plan was reviewed twice before design work, against the requirements only. E
    * - S2
      - serious
      - A double error was not logged when another error arrived in the same cycle, because the collector kept only the first event.
-     - One pending double record per bank half, drained into the log ahead of singles. Only single errors are reduced to a count, and a lost record sets the overflow bit.
+     - Double records queue in 16 shared entries in arrival order and drain into the log ahead of singles. A double is only counted when all 16 entries are taken, and a lost record sets the overflow bit.
      - testbench run errors (double and single errors in one cycle)
    * - S3
      - serious

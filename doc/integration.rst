@@ -51,9 +51,10 @@ Clocks and resets
 ``clk`` is the only clock that the chip drives at full rate. ``ctl_clk_en`` must be high in exactly every other
 ``clk`` cycle, registered beside the clock entry, because it sets the phase of the internal control clock on which
 the AXI4-Lite port and ``err_irq`` are timed. ``tck`` is asynchronous to ``clk``. ``rst_n`` and ``ctl_rst_n`` are
-synchronized inside for assertion and release, so the clock must run for two cycles for a reset to take effect.
-At power-up the two synchronizer stages start at random, so the core domain can leave reset for one cycle within
-the first three ``clk`` cycles while ``rst_n`` is held low. Hold ``rst_n`` low for at least eight ``clk`` cycles
+synchronized inside for assertion and release, so a core reset takes effect at the third ``clk`` edge and a
+control reset at the second ``ctl_clk`` edge. At power-up the three flops of the core reset start at random, so
+the core domain can leave reset for up to three cycles within the first three ``clk`` cycles while ``rst_n`` is
+held low. Hold ``rst_n`` low for at least eight ``clk`` cycles
 after the clock starts (the testbench holds it for 17), and give the scratchpad no meaning until the first full
 reset has ended.
 ``trst_n`` resets the TAP asynchronously, and ``jtag_tms`` should be high when it is released.

@@ -35,7 +35,7 @@ A command is taken at a rising edge of ``clk`` at which ``vec_cmd_valid`` and ``
 
 modulo 2^15, with bits 1:0 ignored. A lane whose mask bit is 0 makes no bank access, and on a load it returns data 0 and fault 0. A store lane with all four strobes set writes its element, one with some strobes set writes those bytes (a read-modify-write in the bank), and one with none set makes no access.
 
-Every load command returns exactly one beat on ``vec_ld_valid``, in command order. The beat is taken at a rising edge with ``vec_ld_valid`` and ``vec_ld_ready`` both high, and ``vec_ld_data`` and ``vec_ld_fault`` stay unchanged until then. When ``vec_ld_fault[l]`` is set, the data of lane ``l`` is undefined. The load buffer holds eight loads, and a further load waits before E1 until the oldest load is complete in the load data register. Without a bank conflict, ``vec_ld_valid`` is high with the data in the seventh cycle after the command (load-to-use 7).
+Every load command returns exactly one beat on ``vec_ld_valid``, in command order. The beat is taken at a rising edge with ``vec_ld_valid`` and ``vec_ld_ready`` both high, and ``vec_ld_data`` and ``vec_ld_fault`` stay unchanged until then. When ``vec_ld_fault[l]`` is set, the data of lane ``l`` is undefined. The load buffer holds eight loads, and a further load waits before E1 until the oldest load is complete in the load data register. While ``vec_ld_ready`` is low, the port takes at most 11 loads (eight in the load buffer, one in the load data register and two in the command port), and fewer when a bank's landing queue is full. Without a bank conflict, ``vec_ld_valid`` is high with the data in the seventh cycle after the command (load-to-use 7).
 
 ``vec_st_done`` pulses once for every store command, in command order, when all of its lanes are held in the bank queues. A store command with no access still gets its pulse. Commands leave E1 in order, and a load lane leaves only while its bank has a free landing entry for the response, so ``vec_st_done`` can depend on ``vec_ld_ready`` (see where requests meet). Note that a register file that holds ``vec_ld_ready`` low until it sees ``vec_st_done`` of a younger store can stop the port.
 
@@ -64,7 +64,7 @@ port                dir   width  clock   reset  meaning
 
 A beat is taken at a rising edge with ``dma_req_valid`` and ``dma_req_ready`` both high. Beat ``k`` holds elements ``4k`` to ``4k + 3``, which are word ``2k`` (elements 0 and 1 of the beat) and word ``2k + 1`` (elements 2 and 3), in adjacent banks of one row. The strobes of each element follow the rules of the vector lanes.
 
-Read data returns in request order and is taken at a rising edge with ``dma_rsp_valid`` and ``dma_rsp_ready`` both high. The return buffer has 8 entries, and a read is taken only while an entry is free. When ``dma_rsp_fault[j]`` is set, the data of word ``j`` is undefined. ``dma_wr_done`` pulses once for every write beat, in acceptance order, when both of its words are held in the bank queues.
+Read data returns in request order and is taken at a rising edge with ``dma_rsp_valid`` and ``dma_rsp_ready`` both high. The return buffer has 8 entries, and a read is taken only while an entry is free. The beat offered on ``dma_rsp_*`` has already left its entry, so up to 9 reads can wait while ``dma_rsp_ready`` is low. When ``dma_rsp_fault[j]`` is set, the data of word ``j`` is undefined. ``dma_wr_done`` pulses once for every write beat, in acceptance order, when both of its words are held in the bank queues.
 
 AXI4-Lite port
 --------------
@@ -122,8 +122,9 @@ SCRUB_INTERVAL  15:0   interval       cycles between scrub requests, minus 1
 SCRUB_STATUS    11:0   next_word      index of the word the scrubber reads next
 SCRUB_STATUS    31:16  passes         completed passes over all 4,096 words
 ECC_INJECT      6:0    mask           XORed into the check field of the next written halves
-ECC_INJECT      31     armed          RO, set by a write with a nonzero mask, cleared when the mask has been
-                                      applied or by a write of 0
+ECC_INJECT      31     armed          RO, set by a write with a nonzero mask, cleared after the first cycle
+                                      in which a write request is issued (also when a read-modify-write's
+                                      write is then suppressed by a double error) or by a write of 0
 ERR_COUNT       15:0   corrected      single errors, saturating
 ERR_COUNT       31:16  uncorrectable  double errors (reads and read-modify-writes), saturating
 ERR_STATUS      0      not_empty      RO, the log holds at least one record
@@ -132,13 +133,14 @@ ERR_STATUS      12:8   entries        RO, records in the log (0 to 16)
 ERR_LOG         12:0   element        element index ``{row, bank, half}``
 ERR_LOG         14:13  source         0 vector, 1 DMA, 2 scrubber
 ERR_LOG         17:15  kind           1 corrected, 2 read double, 3 read-modify-write double
-ERR_LOG         31     valid          0 when the log was empty, and then no record is popped
+ERR_LOG         31     valid          0 when the log was empty, and then the whole register reads 0 and no
+                                      record is popped
 ERR_CLEAR       0      clear          writing 1 clears both counters of ERR_COUNT
 ==============  =====  =============  ======================================================================
 
-A read of ERR_LOG returns the oldest record and removes it from the log. The log holds 16 records. ``err_irq`` is ``irq_enable`` and (log not empty or overflow), registered on ``ctl_clk``. The overflow bit is set when the error collector loses a record, which happens only to single-error records while the single slot is occupied, or to a double record whose bank half already holds one that has not been logged yet. The counters count every event. The overflow bit is kept in the error collector in the core domain. It is reset by ``rst_n``, not by ``ctl_rst_n``, and a write of 1 to ERR_STATUS bit 1 clears it with a one-cycle pulse to the collector. ERR_STATUS bits 0 and 12:8 describe the log and are reset with it by ``ctl_rst_n``.
+A read of ERR_LOG returns the oldest record and removes it from the log. The log holds 16 records. ``err_irq`` is ``irq_enable`` and (log not empty or overflow), registered on ``ctl_clk``. The overflow bit is set when the error collector loses a record. A single-error record is lost when the single slot is occupied or when a single of a lower bank half arrives in the same cycle. A double record is lost only when all 16 double entries of the collector are taken. The counters count every event. The overflow bit is kept in the error collector in the core domain. It is reset by ``rst_n``, not by ``ctl_rst_n``, and a write of 1 to ERR_STATUS bit 1 clears it with a one-cycle pulse to the collector. ERR_STATUS bits 0 and 12:8 describe the log and are reset with it by ``ctl_rst_n``.
 
-Configuration reaches the core through registers held by a copy of ``ctl_rst_n`` synchronized to ``clk``. A new SCRUB_INTERVAL applies from the next scrub request. The mask of ECC_INJECT is applied to every half written by every request issued in the first cycle after arming in which any write request is issued.
+Configuration reaches the core through registers on ``clk`` that take the control domain's one synchronized reset, so they are reset together with the rest of the domain. A new SCRUB_INTERVAL applies to the wait that starts at the next scrub request, and the wait under way keeps the interval that it started with. The mask of ECC_INJECT is applied to every half written by every request issued in the first cycle after arming in which any write request is issued.
 
 TAP
 ---
@@ -194,9 +196,12 @@ reset            seen at the ports
 ===============  ===========================================================================================
 ``rst_n``        While the core domain is in reset, ``vec_cmd_ready``, ``dma_req_ready``, ``vec_ld_valid``,
                  ``dma_rsp_valid``, ``vec_st_done`` and ``dma_wr_done`` are low. Every transfer taken before
-                 gets no further response or pulse, including one taken in the two cycles before the reset
+                 gets no further response or pulse, including one taken in the three cycles before the reset
                  reaches the domain. Each element holds its value from before or after any store in flight,
-                 never a mix, and never an error that was not there. AXI4-Lite transfers go on, configuration
+                 never a mix, and never an error that was not there. A write whose completion pulse has been
+                 given is in flight until its bank writes it, so a core reset can still discard it. The reset
+                 takes effect however short it is, provided that a ``clk`` edge samples it low. AXI4-Lite
+                 transfers go on, configuration
                  is kept, and SCRUB_STATUS, ERR_COUNT and the overflow bit return to 0. A running BIST ends
                  without done. A BIST start requested during the reset runs after it ends.
 ``ctl_rst_n``    AXI4-Lite ready and valid outputs and ``err_irq`` are low, and an AXI4-Lite transfer in
@@ -214,7 +219,7 @@ reset            seen at the ports
 Where requests meet
 -------------------
 
-Within one port, accesses take effect in the order in which they were taken. The table gives the outcome wherever requests can meet on one element or resource. "Before" and "after" refer to the completion pulses (``vec_st_done``, ``dma_wr_done``).
+Within one port, accesses take effect in the order in which they were taken. The table gives the outcome wherever requests can meet on one element or resource. "Before" and "after" refer to the completion pulses (``vec_st_done``, ``dma_wr_done``). An access taken at the edge at which a pulse is high counts as after it.
 
 ===============================================  ===========================================================
 case                                             outcome
@@ -238,7 +243,8 @@ write-back and a younger partial store to the    the write-back is dropped and t
 same half                                        into the corrected half, or the half keeps a double error
                                                  that the store's read finds
 several reads of one half with a single error    all return corrected data, one log record (source of the
-                                                 first read to reach the bank) and one write-back
+                                                 first read to reach the bank, which is free between the
+                                                 two ports) and one write-back
 partial store and a later access to one word     the later access sees the merged word, because the bank is
                                                  closed from E4 through E6
 read-modify-write that finds a double error      the half keeps its error, later reads fault, the store is
