@@ -69,11 +69,11 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=counters",
-      "+test=access",
-      "+test=errors",
+      "+test=access +then=inject_rearm",
+      "+test=errors +then=double_log",
       "+test=hazards +then=dma_rmw",
-      "+test=reset_core",
-      "+test=reset_control",
+      "+test=reset_core +then=short_core_reset",
+      "+test=reset_control +then=short_control_reset",
       "+test=reset_tap +then=tap_states",
       "+test=bist +then=bist_abort",
       "+test=ordering",

@@ -953,6 +953,260 @@ package vlsu_tb_tests_pkg;
       clear_errors();
     endtask
 
+    // resets one clk edge long
+
+    longint reset_edge_cycle;
+
+    // rst_n falls fall_ns after clk edge n and rises rise_ns after edge n + edges, so it is low at exactly that
+    // many rising edges. The ports are then in reset from edge n + 3 to edge n + edges + 3.
+    task pulse_core_reset(int edges, real fall_ns, real rise_ns);
+      fork
+        begin
+          @(posedge bus.clk);
+          #(fall_ns);
+          bus.rst_n = 1'b0;
+          reset_edge_cycle = bus.cycle + 1;
+          repeat (edges) @(posedge bus.clk);
+          #(rise_ns);
+          bus.rst_n = 1'b1;
+        end
+        begin
+          // a design that resets its ports one edge earlier may withdraw held data there
+          repeat (3) @(posedge bus.clk);
+          #(DRIVE_NS);
+          load_held = 0;
+          response_held = 0;
+          @(posedge bus.clk);
+          #(DRIVE_NS);
+          core_reset_acted();
+          core_quiet = 1;
+          repeat (edges) @(posedge bus.clk);
+          #(DRIVE_NS);
+          core_quiet = 0;
+        end
+      join
+    endtask
+
+    // stride 64 bytes puts all eight lanes of a command on one bank, and partial strobes make each store lane a
+    // read-modify-write
+    task queue_bank_stride(int bank, int pairs);
+      for (int k = 0; k < pairs; k++) begin
+        vector_command_t command;
+        command = strided_command(1, 16 * random_below(121) + 2 * bank + random_below(2), 64, 8'hff);
+        for (int l = 0; l < 8; l++)
+          command.strb[4 * l +: 4] = 4'(1 + random_below(14));
+        vector_queue.push_back(command);
+        vector_queue.push_back(strided_command(0, 16 * random_below(121) + 2 * bank + random_below(2), 64, 8'hff));
+      end
+    endtask
+
+    task wait_served(string what, int limit);
+      int waited;
+      longint loads_before;
+      longint stores_before;
+      waited = 0;
+      loads_before = loads_checked;
+      stores_before = stores_done;
+      while (!traffic_idle()) begin
+        @(posedge bus.clk);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: the ports stopped serving, %0d loads and %0d stores returned in %0d cycles, still %0d commands queued, %0d loads, %0d stores, %0d dma reads and %0d dma writes outstanding",
+                         what, loads_checked - loads_before, stores_done - stores_before, limit,
+                         vector_queue.size() + dma_queue.size(), load_expected.size(), store_outstanding.size(),
+                         dma_read_expected.size(), dma_write_outstanding.size()));
+          finish();
+        end
+      end
+      #(DRIVE_NS);
+    endtask
+
+    task run_short_core_reset();
+      logic [63:0] captured;
+      logic [17:0] status;
+      longint start;
+      fill_memory(0, 2048, 512, 256);
+
+      // a two-edge pulse first, then one-edge pulses at both halves of the cycle and both control clock phases
+      for (int round = 0; round < 5; round++) begin
+        int     edges;
+        real    fall_ns;
+        real    rise_ns;
+        int     bank;
+        string  edge_count;
+        string  what;
+        edges = (round == 0) ? 2 : 1;
+        fall_ns = (round % 2 == 0) ? 2.3 : 6.1;
+        rise_ns = (round % 2 == 0) ? 2.9 : 6.7;
+        bank = random_below(8);
+        start_region_traffic(0, 2048, 512, 256);
+        vector_aligned_only = 1;
+        cycles(150 + random_below(200));
+
+        ctl_sample();
+        if (round == 2 || round == 3)
+          @(posedge bus.clk);
+        pulse_core_reset(edges, fall_ns, rise_ns);
+        if (edges == 1)
+          edge_count = "one clk edge";
+        else
+          edge_count = $sformatf("%0d clk edges", edges);
+        what = $sformatf("after rst_n was low at %s from cycle %0d", edge_count, reset_edge_cycle);
+        $display("short core reset: rst_n low at %s from cycle %0d, falling %0.1f ns and rising %0.1f ns after an edge",
+                 edge_count, reset_edge_cycle, fall_ns, rise_ns);
+        vector_random_on = 0;
+        dma_random_on = 0;
+        vector_aligned_only = 0;
+        wait_ports_open(40, what);
+
+        queue_bank_stride(bank, 64);
+        wait_served($sformatf("%s, stride-64 partial stores and loads on bank %0d", what, bank), 8000);
+        stop_region_traffic();
+        read_back(0, 2048);
+        read_back_dma(512, 256);
+      end
+      check_errors("short core resets");
+
+      // the datapath must be idle again for a memory test to start
+      watchdog_cycles = bus.cycle + MBIST_LIMIT + 10000;
+      tap_ir(IR_MBIST_CTRL);
+      bist_action = 1;
+      tap_dr(64'h1, 2, captured);
+      start = bus.cycle;
+      tap_dr(64'h0, 2, captured);
+      tap_ir(IR_MBIST_STATUS);
+      wait_bist(start, status);
+      if (status[1])
+        mbist_status(status);
+      // a test that never starts keeps the ports closed, so nothing after it can run
+      if (!status[0] || status[1] || status[17:2] != 0) begin
+        fail($sformatf("memory bist after the short core resets: MBIST_STATUS %05h after %0d cycles, expected done",
+                       status, bus.cycle - start));
+        finish();
+      end else begin
+        if (bist_action != 0) begin
+          fail("memory bist after the short core resets: the ports did not close and reopen");
+          bist_action = 0;
+          model.bist_complete();
+        end
+        read_back(0, 2048);
+        read_back_dma(512, 256);
+        check_errors("after the memory bist");
+      end
+    endtask
+
+    // one corrected record in the log and every control register away from its reset value
+    task set_control_state(int element);
+      logic [31:0] value;
+      reg_write(REG_ECC_INJECT, 32'h0);
+      for (int i = 0; i < 20; i++) begin
+        reg_read(REG_ERR_LOG, value);
+        if (!value[31])
+          break;
+      end
+      reg_write(REG_CTRL, 32'h0);
+      clear_errors();
+      inject_vector(7'b0000100, lane_command(1, element, random32(), 4'hf));
+      vector_queue.push_back(lane_command(0, element, 0, 4'h0));
+      wait_idle();
+      cycles(40);
+      model.events.delete();
+      reg_write(REG_CTRL, 32'h3);
+      reg_write(REG_SCRUB_INTERVAL, 32'h25);
+      reg_write(REG_ECC_INJECT, 32'h41);
+      reg_expect(REG_CTRL, '1, 32'h3, "before the control reset");
+      reg_expect(REG_SCRUB_INTERVAL, '1, 32'h25, "before the control reset");
+      reg_expect(REG_ECC_INJECT, '1, 32'h8000_0041, "before the control reset");
+      reg_expect(REG_ERR_STATUS, '1, 32'h101, "before the control reset");
+      reg_expect(REG_ERR_COUNT, '1, 32'h1, "before the control reset");
+      cycles(10);
+    endtask
+
+    // ctl_rst_n falls fall_ns after a clk edge and rises rise_ns after the next one, which is a ctl_clk edge or not
+    task pulse_control_reset(bit on_control_edge, real fall_ns, real rise_ns);
+      ctl_sample();
+      @(posedge bus.clk);
+      if (on_control_edge)
+        @(posedge bus.clk);
+      #(fall_ns);
+      bus.ctl_rst_n = 1'b0;
+      @(posedge bus.clk);
+      #(rise_ns);
+      bus.ctl_rst_n = 1'b1;
+    endtask
+
+    // the control domain resets as a whole or not at all
+    task check_control_state(string what, bit must_reset);
+      logic [31:0] control;
+      logic [31:0] interval;
+      logic [31:0] inject;
+      logic [31:0] status;
+      logic [31:0] counts;
+      bit kept;
+      bit cleared;
+      string outcome;
+      ctl_edges(8);
+      reg_read(REG_CTRL, control);
+      reg_read(REG_SCRUB_INTERVAL, interval);
+      reg_read(REG_ECC_INJECT, inject);
+      reg_read(REG_ERR_STATUS, status);
+      reg_read(REG_ERR_COUNT, counts);
+      kept = control == 32'h3 && interval == 32'h25 && inject == 32'h8000_0041 && status == 32'h101;
+      cleared = control == 32'h0 && interval == 32'h3ff && inject == 32'h0 && status == 32'h0;
+      if (kept)
+        outcome = "all kept";
+      else if (cleared)
+        outcome = "all at reset";
+      else
+        outcome = "mixed";
+      $display("%s: CTRL %08h, SCRUB_INTERVAL %08h, ECC_INJECT %08h, ERR_STATUS %08h, %s", what, control, interval,
+               inject, status, outcome);
+      if (!kept && !cleared)
+        fail($sformatf("%s: the control registers and log reset in part, CTRL %08h, SCRUB_INTERVAL %08h, ECC_INJECT %08h and ERR_STATUS %08h, expected all at reset (0, 3ff, 0, 0) or all kept (3, 25, 80000041, 101)",
+                       what, control, interval, inject, status));
+      else if (must_reset && !cleared)
+        fail($sformatf("%s: the control registers and log were kept through a long ctl_rst_n", what));
+      if (counts != 32'h1)
+        fail($sformatf("%s: ERR_COUNT reads %08h, the counters are kept with one corrected error", what, counts));
+      if ((kept || cleared) && bus.err_irq != kept)
+        fail($sformatf("%s: err_irq is %b with irq_enable %b and %0d log entries", what, bus.err_irq, control[1],
+                       status[12:8]));
+      reg_write(REG_ECC_INJECT, 32'h0);
+    endtask
+
+    task run_short_control_reset();
+      fill_all();
+
+      set_control_state(1000);
+      pulse_control_reset(0, 2.3, 2.9);
+      check_control_state("ctl_rst_n low at one clk edge without a ctl_clk edge", 0);
+
+      set_control_state(1010);
+      pulse_control_reset(1, 2.3, 2.9);
+      check_control_state("ctl_rst_n low at one clk edge with a ctl_clk edge", 0);
+
+      set_control_state(1020);
+      pulse_control_reset(0, 6.1, 6.7);
+      check_control_state("ctl_rst_n low at one clk edge without a ctl_clk edge, late in the cycle", 0);
+
+      set_control_state(1030);
+      #(3.1);
+      bus.ctl_rst_n = 1'b0;
+      ctl_edges(2);
+      ctl_quiet = 1;
+      cycles(30);
+      #(2.9);
+      bus.ctl_rst_n = 1'b1;
+      ctl_edges(2);
+      ctl_quiet = 0;
+      check_control_state("ctl_rst_n low for 30 clk cycles", 1);
+
+      clear_errors();
+      vector_queue.push_back(unit_command(0, 1000, 8'hff));
+      vector_queue.push_back(unit_command(0, 1024, 8'hff));
+      check_errors("after the short control resets");
+    endtask
+
     task run_reset_tap();
       logic [17:0] status;
       logic [63:0] captured;
@@ -1557,6 +1811,209 @@ package vlsu_tb_tests_pkg;
       check_errors("dma beats beside read-modify-writes in their bank");
     endtask
 
+    // ECC_INJECT rewritten in the cycle its mask is applied
+
+    // a mask equal to a data column inverts that bit in the next read, so the value a load returned names the mask
+    // that its store carried
+    function logic [6:0] mask_seen(int element, logic [31:0] stored);
+      for (int j = 0; j < 32; j++)
+        if (model.value[element] == (stored ^ (32'd1 << j)))
+          return model.data_column[j];
+      return 7'h00;
+    endfunction
+
+    // the model writes clean, and the load may return the data with either column's bit inverted
+    task load_either_mask(int element, logic [31:0] stored, logic [6:0] first_mask, logic [6:0] second_mask);
+      for (int j = 0; j < 32; j++)
+        if (model.data_column[j] == first_mask || model.data_column[j] == second_mask)
+          model.add_alternate(element, stored ^ (32'd1 << j));
+      vector_queue.push_back(lane_command(0, element, 0, 4'h0));
+      wait_idle();
+      cycles(16);
+    endtask
+
+    // columns of data bits 29 and 10
+    localparam logic [6:0] REARM_OLD_MASK = 7'h38;
+    localparam logic [6:0] REARM_NEW_MASK = 7'h31;
+
+    // both valids of the register write rise this many cycles after the control phase that starts a case, so a
+    // store held back by this many cycles is offered with them
+    localparam int REARM_STORE_LEAD = 14;
+
+    task rearm_case(int offset, output logic [6:0] first_seen, output logic [6:0] second_seen);
+      int          first;
+      int          second;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic [31:0] between;
+      logic [31:0] after;
+      logic [31:0] status;
+      logic [31:0] counts;
+      logic [1:0]  response;
+      longint      start;
+      longint      write_cycle;
+      int          singles;
+      string       what;
+      what = $sformatf("store at offset %0d from the ECC_INJECT write", offset);
+      first = 4096 + 8 * (offset + 12);
+      second = first + 4;
+      first_data = random32();
+      second_data = random32();
+
+      wait_idle();
+      reg_write(REG_ECC_INJECT, {25'h0, REARM_OLD_MASK});
+      reg_expect(REG_ECC_INJECT, '1, {1'b1, 24'h0, REARM_OLD_MASK}, {what, ", armed before"});
+      cycles(8);
+
+      // both start from one control phase, so the register takes effect in the same cycle in every case
+      ctl_sample();
+      ctl_drive();
+      start = bus.cycle;
+      write_cycle = -1;
+      vector_accepted.delete();
+      vector_not_before = start + REARM_STORE_LEAD + offset;
+      vector_queue.push_back(lane_command(1, first, first_data, 4'hf));
+      fork
+        begin
+          cycles(12);
+          axi_write(REG_ECC_INJECT, {25'h0, REARM_NEW_MASK}, 4'hf, 0, response);
+          if (response != RESP_OKAY)
+            fail($sformatf("%s: ECC_INJECT write answered %b", what, response));
+        end
+        begin
+          while (!(bus.axi_awvalid && bus.axi_wvalid))
+            @(negedge bus.clk);
+          write_cycle = bus.cycle;
+        end
+        wait_vector_sent();
+      join
+      wait_idle();
+      if (vector_accepted.size() == 1)
+        expect_distance({what, ": the store"}, write_cycle, vector_accepted[0], offset);
+      cycles(8);
+      reg_read(REG_ECC_INJECT, between);
+
+      vector_queue.push_back(lane_command(1, second, second_data, 4'hf));
+      wait_idle();
+      cycles(8);
+      reg_read(REG_ECC_INJECT, after);
+
+      load_either_mask(first, first_data, REARM_OLD_MASK, REARM_NEW_MASK);
+      load_either_mask(second, second_data, REARM_OLD_MASK, REARM_NEW_MASK);
+      first_seen = mask_seen(first, first_data);
+      second_seen = mask_seen(second, second_data);
+
+      // masks 38 then 31, or 31 then none
+      if (!((first_seen == REARM_OLD_MASK && second_seen == REARM_NEW_MASK && between == {1'b1, 24'h0, REARM_NEW_MASK})
+            || (first_seen == REARM_NEW_MASK && second_seen == 7'h00 && between == {1'b0, 24'h0, REARM_NEW_MASK})))
+        fail({$sformatf("%s: the first store carried mask %02h, ECC_INJECT then read %08h and the second store carried %02h",
+                        what, first_seen, between, second_seen), "; expected 38, 80000031 and 31, or 31, 00000031 and none"});
+      if (after != {1'b0, 24'h0, REARM_NEW_MASK})
+        fail($sformatf("%s: ECC_INJECT reads %08h after the second store, expected 00000031", what, after));
+
+      // one corrected record for each masked store
+      drain_log(status, counts);
+      singles = (first_seen != 0) + (second_seen != 0);
+      if (counts != 32'(singles))
+        fail($sformatf("%s: ERR_COUNT reads %08h, expected %0d corrected", what, counts, singles));
+      if (status[1])
+        fail($sformatf("%s: overflow set with %0d corrected errors", what, singles));
+      if (log_records.size() != singles)
+        fail($sformatf("%s: %0d log records for %0d masked stores", what, log_records.size(), singles));
+      foreach (log_records[i])
+        if (log_records[i].kind != KIND_CORRECTED || log_records[i].source != SOURCE_VECTOR
+            || !((first_seen != 0 && int'(log_records[i].element) == first)
+                 || (second_seen != 0 && int'(log_records[i].element) == second)))
+          fail($sformatf("%s: unexpected log record %s", what, record_text(log_records[i])));
+      reg_write(REG_ERR_STATUS, 32'h2);
+      reg_write(REG_ERR_CLEAR, 32'h1);
+      cycles(8);
+      model.events.delete();
+    endtask
+
+    task run_inject_rearm();
+      int last_old;
+      int first_new;
+      last_old = -100;
+      first_new = 100;
+      for (int offset = -12; offset <= 12; offset++) begin
+        logic [6:0] first_seen;
+        logic [6:0] second_seen;
+        rearm_case(offset, first_seen, second_seen);
+        if (first_seen == REARM_OLD_MASK && offset > last_old)
+          last_old = offset;
+        if (first_seen == REARM_NEW_MASK && offset < first_new)
+          first_new = offset;
+      end
+      $display("ECC_INJECT rewritten beside a store: the old mask up to offset %0d, the new one from offset %0d", last_old,
+               first_new);
+      if (last_old < -12 || first_new > 12)
+        fail("bench: the offsets did not reach both sides of the register write");
+    endtask
+
+    // double errors on eight rows of one bank half, read one row per cycle
+
+    task plant_doubles(int element [8]);
+      foreach (element[l])
+        inject_vector(7'b0000110 << (l % 5), lane_command(1, element[l], random32(), 4'hf));
+      wait_idle();
+      for (int i = 0; i < 40; i++) begin
+        logic [31:0] value;
+        reg_read(REG_ERR_LOG, value);
+        if (!value[31])
+          break;
+      end
+      clear_errors();
+    endtask
+
+    task expect_double_records(int element [8], string what);
+      logic [31:0] status;
+      logic [31:0] counts;
+      int          missing [$];
+      wait_idle();
+      cycles(40);
+      drain_log(status, counts);
+      if ((status & 32'h0000_1f03) != 32'h0000_0801)
+        fail($sformatf("%s: ERR_STATUS reads %08h, expected 8 records and the overflow bit clear (00000801)", what, status));
+      if (counts != 32'h0008_0000)
+        fail($sformatf("%s: ERR_COUNT reads %08h, expected 8 uncorrectable (00080000)", what, counts));
+      foreach (element[l])
+        missing.push_back(element[l]);
+      foreach (log_records[i]) begin
+        int found [$];
+        found = missing.find_first_index(e) with (e == int'(log_records[i].element));
+        if (log_records[i].kind != KIND_READ_DOUBLE || log_records[i].source != SOURCE_VECTOR || found.size() == 0)
+          fail($sformatf("%s: unexpected log record %s", what, record_text(log_records[i])));
+        else
+          missing.delete(found[0]);
+      end
+      foreach (missing[i])
+        fail($sformatf("%s: no log record of the read double in element %0d (row %0d)", what, missing[i],
+                       vlsu_model::row_of(missing[i])));
+      model.events.delete();
+      reg_write(REG_ERR_STATUS, 32'h2);
+      reg_write(REG_ERR_CLEAR, 32'h1);
+      cycles(8);
+    endtask
+
+    task run_double_log();
+      int element [8];
+
+      // stride 64 bytes from 0x5c2c reads rows 368 to 375 of bank 5, half 1
+      for (int l = 0; l < 8; l++)
+        element[l] = 16 * (368 + l) + 2 * 5 + 1;
+      plant_doubles(element);
+      vector_queue.push_back(strided_command(0, element[0], 64, 8'hff));
+      expect_double_records(element, "strided load of eight double errors in bank 5, half 1");
+
+      // an indexed load of rows 400 to 407 of bank 2, half 0, out of order
+      element = '{16 * 403 + 4, 16 * 400 + 4, 16 * 407 + 4, 16 * 401 + 4, 16 * 406 + 4, 16 * 402 + 4, 16 * 405 + 4,
+                  16 * 404 + 4};
+      plant_doubles(element);
+      vector_queue.push_back(indexed_command(0, 15'(random32()), element, 8'hff));
+      expect_double_records(element, "indexed load of eight double errors in bank 2, half 0");
+    endtask
+
     task run_test(string name);
       test_name = name;
       case (name)
@@ -1567,6 +2024,8 @@ package vlsu_tb_tests_pkg;
         "hazards": run_hazards();
         "reset_core": run_reset_core();
         "reset_control": run_reset_control();
+        "short_core_reset": run_short_core_reset();
+        "short_control_reset": run_short_control_reset();
         "reset_tap": run_reset_tap();
         "bist": run_bist();
         "ordering": run_ordering();
@@ -1574,6 +2033,8 @@ package vlsu_tb_tests_pkg;
         "tap_states": run_tap_states();
         "bist_abort": run_bist_abort();
         "dma_rmw": run_dma_rmw();
+        "inject_rearm": run_inject_rearm();
+        "double_log": run_double_log();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
