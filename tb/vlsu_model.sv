@@ -4,7 +4,7 @@ package vlsu_model_pkg;
 
   localparam int ELEMENTS = 8192;
   localparam int WORDS = 4096;
-  localparam int CANDIDATES = 8;
+  localparam int CANDIDATES = 16;
 
   // check bit i covers the data bits set in row i of the specification's table
   localparam logic [31:0] CHECK_ROW [7] = '{
@@ -46,6 +46,8 @@ package vlsu_model_pkg;
     int          element;
     logic [31:0] old_value;
     bit          old_known;
+    int          old_count;
+    logic [CANDIDATES - 1:0] [31:0] old_alternate;
     logic [31:0] new_value;
   } journal_entry_t;
 
@@ -198,12 +200,17 @@ package vlsu_model_pkg;
 
     // journal of recent writes for the reset rule
 
-    function void note_write(longint cycle, int element, logic [31:0] old_value, bit old_known, logic [31:0] new_value);
+    // an earlier reset can leave several values possible, and a reset that drops this write leaves any of them,
+    // so all of them are kept
+    function void note_write(longint cycle, int element, logic [31:0] new_value);
       journal_entry_t entry;
       entry.cycle = cycle;
       entry.element = element;
-      entry.old_value = old_value;
-      entry.old_known = old_known;
+      entry.old_value = value[element];
+      entry.old_known = known[element];
+      entry.old_count = alternate_count[element];
+      for (int i = 0; i < alternate_count[element]; i++)
+        entry.old_alternate[i] = alternate[element][i];
       entry.new_value = new_value;
       journal.push_back(entry);
       while (journal.size() > 0 && journal[0].cycle < cycle - journal_window)
@@ -214,10 +221,11 @@ package vlsu_model_pkg;
       for (int i = 0; i < alternate_count[element]; i++)
         if (alternate[element][i] == candidate)
           return;
-      if (alternate_count[element] < CANDIDATES) begin
-        alternate[element][alternate_count[element]] = candidate;
-        alternate_count[element]++;
-      end
+      // stop rather than drop a value the element may legally hold
+      if (alternate_count[element] == CANDIDATES)
+        $fatal(1, "model: more than %0d values are possible for element %0d", CANDIDATES, element);
+      alternate[element][alternate_count[element]] = candidate;
+      alternate_count[element]++;
     endfunction
 
     function void collapse(int element, logic [31:0] seen, int unsigned seen_version);
@@ -236,6 +244,8 @@ package vlsu_model_pkg;
           if (!journal[i].old_known)
             known[e] = 0;
           add_alternate(e, journal[i].old_value);
+          for (int k = 0; k < journal[i].old_count; k++)
+            add_alternate(e, journal[i].old_alternate[k]);
           add_alternate(e, journal[i].new_value);
           add_alternate(e, value[e]);
           version[e]++;
@@ -255,7 +265,7 @@ package vlsu_model_pkg;
         return;
       old_value = value[element];
       if (strobe == 4'b1111) begin
-        note_write(cycle, element, old_value, known[element], data);
+        note_write(cycle, element, data);
         value[element] = data;
         known[element] = 1;
         syndrome[element] = injected ? inject_mask : 7'd0;
@@ -276,11 +286,11 @@ package vlsu_model_pkg;
       for (int b = 0; b < 4; b++)
         if (strobe[b])
           merged[8 * b +: 8] = data[8 * b +: 8];
+      note_write(cycle, element, merged);
       for (int i = 0; i < alternate_count[element]; i++)
         for (int b = 0; b < 4; b++)
           if (strobe[b])
             alternate[element][i][8 * b +: 8] = data[8 * b +: 8];
-      note_write(cycle, element, value[element], known[element], merged);
       value[element] = merged;
       syndrome[element] = injected ? inject_mask : 7'd0;
       version[element]++;
