@@ -128,7 +128,9 @@ module vlsu_error_collect
 
   // double records queue in arrival order, the lowest bank half first within
   // a cycle, and are lost only while all entries are taken. the rank of an
-  // arrival is summed in groups of four to keep the count shallow.
+  // arrival is summed in groups of four to keep the count shallow, and an
+  // entry that the log takes in the same cycle is not counted free, so the
+  // log's ready stays out of the entry writes.
   always_comb begin
     for (int g = 0; g < SLOTS / 4; g++) begin
       group_count[g] = 3'(event_double[4 * g]) + 3'(event_double[4 * g + 1])
@@ -139,7 +141,7 @@ module vlsu_error_collect
     group_base[2] = 5'(group_count[0]) + 5'(group_count[1]);
     group_base[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
     double_events = group_base[3] + 5'(group_count[3]);
-    double_free = 5'(SLOTS) - double_used + 5'(double_pop);
+    double_free = 5'(SLOTS) - double_used;
     for (int i = 0; i < SLOTS; i++) begin
       double_rank[i] = group_base[i / 4];
       for (int j = 4 * (i / 4); j < i; j++) begin

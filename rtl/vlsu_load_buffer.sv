@@ -32,6 +32,17 @@ module vlsu_load_buffer
   output logic                        idle
 );
 
+  // Registers power up at random, the core reset's three flops too, so the
+  // domain can run for up to three cycles while the reset is held at the
+  // pin. The assertions hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = 8;
   localparam int LAND_W = 64 + 3 + LANES + 2;
   localparam int POINTER_W = $clog2(LANDING_DEPTH);
@@ -138,7 +149,7 @@ module vlsu_load_buffer
     end
 
     no_landing_overflow : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       !(push && !pop && (used == (POINTER_W + 1)'(LANDING_DEPTH)))
     );
   end
@@ -207,7 +218,7 @@ module vlsu_load_buffer
     assign bank_done[b] = (missing == '0) || (candidate_valid[b] && ((missing & ~candidate_lanes[b]) == '0));
 
     head_response_first : assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
       !(entry_valid[head] && candidate_valid[b] && (missing != '0)) || (candidate_slot[b] == head)
     );
   end

@@ -59,6 +59,17 @@ module vlsu_xbar_req
   output logic                        credits_full
 );
 
+  // Registers power up at random, the core reset's three flops too, so the
+  // domain can run for up to three cycles while the reset is held at the
+  // pin. The assertions hold from the first reset on.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int CREDIT_W = $clog2(QUEUE_DEPTH + 1);
   localparam int LAND_W = $clog2(LANDING_DEPTH + 1);
   localparam int AGE_LIMIT = 8;
@@ -124,7 +135,7 @@ module vlsu_xbar_req
 
   // a slot's age clears with its grant, the only way out of the slot, so an aged slot holds a request
   scrub_aged_waiting : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
     (scrub_old & ~scrub_want) == '0
   );
 
