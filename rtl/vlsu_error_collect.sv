@@ -45,7 +45,10 @@ module vlsu_error_collect
   logic [4:0]                   double_free;
   logic [4:0]                   double_accepted;
   logic                         double_pop;
-  logic [SLOTS-1:0][4:0]        double_rank;
+  logic [SLOTS-1:0]             arrivals;
+  logic [4:0]                   arrival_count;
+  logic [SLOTS-1:0][3:0]        arrival_rank;
+  logic [SLOTS-1:0][3:0]        event_rank;
   logic [SLOTS-1:0]             double_take;
   logic [SLOTS/4-1:0][2:0]      group_count;
   logic [SLOTS/4-1:0][4:0]      group_base;
@@ -67,6 +70,30 @@ module vlsu_error_collect
   logic [4:0]                   single_events;
   logic [4:0]                   double_events;
 
+  // arrival ranks
+  // Each double's place among those of its cycle is counted ahead of the
+  // event register, in groups of four, so that the entries' writes after it
+  // need only a compare.
+  assign arrivals = err_double;
+
+  always_comb begin
+    for (int g = 0; g < SLOTS / 4; g++) begin
+      group_count[g] = 3'(arrivals[4 * g]) + 3'(arrivals[4 * g + 1]) + 3'(arrivals[4 * g + 2])
+                       + 3'(arrivals[4 * g + 3]);
+    end
+    group_base[0] = '0;
+    group_base[1] = 5'(group_count[0]);
+    group_base[2] = 5'(group_count[0]) + 5'(group_count[1]);
+    group_base[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
+    arrival_count = group_base[3] + 5'(group_count[3]);
+    for (int i = 0; i < SLOTS; i++) begin
+      arrival_rank[i] = 4'(group_base[i / 4]);
+      for (int j = 4 * (i / 4); j < i; j++) begin
+        arrival_rank[i] = arrival_rank[i] + 4'(arrivals[j]);
+      end
+    end
+  end
+
   // event register
   assign event_any = (err_single != '0) || (err_double != '0);
 
@@ -74,9 +101,11 @@ module vlsu_error_collect
     if (!rst_n) begin
       event_single <= '0;
       event_double <= '0;
+      double_events <= '0;
     end else begin
       event_single <= err_single;
       event_double <= err_double;
+      double_events <= arrival_count;
     end
   end
 
@@ -91,6 +120,7 @@ module vlsu_error_collect
     event_write <= err_write;
     event_row <= err_row;
     event_source <= err_source;
+    event_rank <= arrival_rank;
   end
 
   // drain order: oldest double first, then the single record
@@ -127,27 +157,13 @@ module vlsu_error_collect
   end
 
   // double records queue in arrival order, the lowest bank half first within
-  // a cycle, and are lost only while all entries are taken. the rank of an
-  // arrival is summed in groups of four to keep the count shallow, and an
-  // entry that the log takes in the same cycle is not counted free, so the
-  // log's ready stays out of the entry writes.
+  // a cycle, and are lost only while all entries are taken. an entry that the
+  // log takes in the same cycle is not counted free, so the log's ready stays
+  // out of the entry writes.
   always_comb begin
-    for (int g = 0; g < SLOTS / 4; g++) begin
-      group_count[g] = 3'(event_double[4 * g]) + 3'(event_double[4 * g + 1])
-                       + 3'(event_double[4 * g + 2]) + 3'(event_double[4 * g + 3]);
-    end
-    group_base[0] = '0;
-    group_base[1] = 5'(group_count[0]);
-    group_base[2] = 5'(group_count[0]) + 5'(group_count[1]);
-    group_base[3] = 5'(group_count[0]) + 5'(group_count[1]) + 5'(group_count[2]);
-    double_events = group_base[3] + 5'(group_count[3]);
     double_free = 5'(SLOTS) - double_used;
     for (int i = 0; i < SLOTS; i++) begin
-      double_rank[i] = group_base[i / 4];
-      for (int j = 4 * (i / 4); j < i; j++) begin
-        double_rank[i] = double_rank[i] + 5'(event_double[j]);
-      end
-      double_take[i] = event_double[i] && (double_rank[i] < double_free);
+      double_take[i] = event_double[i] && (5'(event_rank[i]) < double_free);
     end
     double_lost = double_events > double_free;
     double_accepted = double_lost ? double_free : double_events;
@@ -171,7 +187,7 @@ module vlsu_error_collect
     for (int e = 0; e < SLOTS; e++) begin
       entry_pick[e] = '0;
       for (int i = 0; i < SLOTS; i++) begin
-        entry_pick[e][i] = double_take[i] && (4'(double_rank[i]) == 4'(4'(e) - double_tail));
+        entry_pick[e][i] = double_take[i] && (event_rank[i] == 4'(4'(e) - double_tail));
       end
       entry_write[e] = entry_pick[e] != '0;
       entry_record[e] = '0;
