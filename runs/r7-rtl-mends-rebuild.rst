@@ -1,0 +1,86 @@
+R7: both levels rebuilt on the mended RTL and per-corner partition views
+=========================================================================
+
+Four RTL defects and one flow defect changed what was laid out, so both levels were built again from an empty
+build folder (the machine had been replaced) with ``make signoff``.
+
+Changes
+-------
+
+- ``vlsu_regs`` (daf8c39): ``inject_taken`` comes a cycle after the injection, so a taken pulse in the cycle after
+  an ECC_INJECT write belonged to the earlier mask and disarmed the new one. Test ``inject_rearm`` sweeps a
+  one-lane store over -12 to +12 cycles from the register write; before the mend, offset 0 gave mask 0x38 on the
+  first store, ECC_INJECT 0x0000_0031 and no mask on the second. The counter and overflow clears were checked for
+  the same race: a clear keeps the events of its own cycle and a lost record wins over an overflow clear.
+- ``vlsu_top`` (daf8c39): the partitions register their reset at the pin and reset synchronously, while the top's
+  registers took the synchronized reset a cycle earlier. With ``rst_n`` low at one edge, the partitions' pin
+  registers handed credits and responses from before the reset to the freshly reset top. The top's registers now
+  take the reset through one more flop (``u_core_reset_stage``), so both levels reset at the same edges; the reset
+  reaches the ports at the third edge. Test ``short_core_reset``: before the mend the RTL's assertions
+  ``head_response_first`` and ``no_overflow`` fired, and with assertions off the vector port took three loads,
+  returned none and stopped, or loads returned wrong data.
+- ``vlsu_top`` and ``vlsu_regs`` (daf8c39): the control registers on ``clk`` took ``ctl_rst_n`` through a second
+  synchronizer on ``clk``. They now take the control domain's one synchronized reset. Test
+  ``short_control_reset``: before the mend, a one-edge pulse between ``ctl_clk`` edges left CTRL 0x2, SCRUB_INTERVAL
+  0x3FF, ECC_INJECT 0 and the log's record (ERR_STATUS 0x101).
+- ``vlsu_error_collect`` (daf8c39, e55a413, 01a543c): double records queue in 16 shared entries in arrival order,
+  in place of one slot per bank half. Test ``double_log``: before the mend, a strided load of eight double errors
+  in bank 5, half 1 gave ERR_STATUS 0x503 (five records and overflow), and an indexed load lost three as well.
+- ``mk/part.mk`` (daf8c39): each corner's partition view reads that corner's parasitics (``final_rc_slow.spef``,
+  ``final_rc_fast.spef``, nominal for typ) in place of the nominal ``final.spef`` at every corner.
+- Testbench model (ba0bf70): a core reset now leaves every value that an element could hold before each dropped
+  write; ``reset_core`` failed at seeds outside the signed-off set (6, 14, 20, 40 of 1 to 40) on a value that
+  dropping two writes leaves.
+
+Per-corner views
+----------------
+
+On the routed partition, the view's clock-tree arcs from the corner parasitics against the nominal ones (the same
+database, ``flow/vlsu_part/abstract.tcl`` with ``SPEF=final.spef`` in a scratch folder)::
+
+    corner  min_clock_tree_path (two arcs)   nominal SPEF
+    slow    1.53437, 1.58782 ns               1.50621, 1.55867 ns
+    fast    0.68358, 0.70831 ns               0.69706, 0.72420 ns
+
+The input setup arc of ``req_wdata[5]`` at slow moved by 20 ps (-0.557 against -0.537 ns at the lowest slew).
+
+Top placement and the collector
+-------------------------------
+
+The first top build on daf8c39 placed at -1.146 ns (TNS -107 ns), the second on e55a413 at -1.658 ns (TNS -496 ns)
+and its tree stage read -2.22 ns (TNS -874 ns). R6 had placed at -0.219 ns. As a control, the RTL of 12281ae was
+synthesized and placed by the same flow on the same partition views in a scratch folder: +0.228 ns. The failing
+paths of the new builds ran from ``u_dma_port.main_beat`` through the vector grant into E1 and the partitions'
+write data, through strings of ``rebuffer`` cells, and 130 endpoints failed inside the collector. The collector
+first computed each double's rank among those of its cycle behind its event register, and then selected an entry
+for each arrival; alone at the slow corner with ideal wires its worst path had 0.53 ns to spare (2.80 ns in the
+collector of 12281ae). With the rank and count taken ahead of the event register (01a543c) it has 2.87 ns, and the
+top placed at +0.041 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R6
+     - R7
+   * - partition, routed (flow's reports, slow and fast)
+     - R4's layout
+     - setup +0.661 ns, hold +0.045 ns
+   * - partition sign-off
+     - SIGNOFF PASS, 29 groups
+     - SIGNOFF PASS, 29 groups (RTL of 01a543c), 21 min at -j 4
+   * - top synthesis
+     - 62,537 cells
+     - 67,382 cells
+   * - top placement, setup at slow (ideal clocks)
+     - -0.219 ns
+     - +0.041 ns, hold +0.250 ns
+   * - tree stage: register skew, slow (estimate)
+     - 0.278 ns
+     - 0.265 ns (7,710 pins)
+   * - tree stage: partitions against the registers' mean
+     - -0.045 ns
+     - -0.052 ns
+   * - after the tree stage
+     - +0.01 ns
+     - -0.12 ns (TNS -0.50 ns), hold +0.08 ns
