@@ -15,27 +15,19 @@ them.
 
 ## Status
 
-The partition `vlsu_part` is signed off: run P11 rebuilt it with make from an empty build folder (RTL of commit
-6b6961e, flow of commit c867eae) and repeated run P10's layout exactly, and sign-off ends SIGNOFF PASS with 28
-checks, among them setup (+0.473 ns), hold (+0.040 ns), slew and capacitance, DRC with the kit's main and extra
-decks, LVS, gate-level simulation, equivalence, coverage and mutants. Its own checks pass (scan shift,
-electromigration at 17.6% of the limit, trunk rule) except the floorplan check, whose 60% ceiling the routed
-utilization exceeds by one point (61.0%), as `signoff/pending` lists. Run R3 rebuilt it again with the same figures
-and SIGNOFF PASS, and run R4 once more (28 checks). On R4's layout its sign-off passed again with the RTL of
-commit 4a59c12 (29 groups, run R6).
+Neither level is signed off as a whole yet. Run R7 ([runs/r7-rtl-mends-rebuild.rst](runs/r7-rtl-mends-rebuild.rst))
+rebuilds both levels with `make signoff` from an empty build folder on the RTL of commit 01a543c, which mends an
+ECC_INJECT write that met an injection, one-edge core and control resets, and double-error records lost while the
+log had room, and on partition views written from each corner's own parasitics.
 
-The top `vlsu_top` is not signed off. Its last complete layout is run R5's
-([runs/r5-top-clock-distribution.rst](runs/r5-top-clock-distribution.rst)), with a clock distribution designed from
-the floorplan: register skew 0.246 ns and port skew 0.120 ns at the slow corner (R4: 0.847 and 0.564 ns). Its
-sign-off passed 25 groups, LVS, static IR drop (0.556%), antenna, electrical, equivalence, mutants and the clock
-checks among them, and DRC without the kit's extra rules (1,595 s); setup missed by 0.275 ns on 8 endpoints (the
-scrubber's valid across the die into the crossbar) and the gate-level runs with random power-up state stopped on the
-SRAM wrappers' BIST rule. Both causes are fixed in the RTL (commit 4a59c12, bench, coverage and mutants pass), the
-partition's sign-off passes again on it, and run R6
-([runs/r6-top-scrub-slots.rst](runs/r6-top-scrub-slots.rst)) rebuilt the top on it: -0.17 ns at global
-route with no overflow, and its routed top meets setup (+0.101 ns) and hold (+0.045 ns) in the flow's reports and at sign-off, where its netlist runs pass too; LVS, mutants and DRC
-had not ended at the time of writing. The open
-items stand in `signoff/pending`.
+The partition `vlsu_part` of R7 is signed off: SIGNOFF PASS with 29 groups, among them setup, hold, DRC, LVS,
+gate-level simulation, equivalence, coverage and mutants ([runs/reports/r7_signoff_part.txt](runs/reports/r7_signoff_part.txt)).
+Its own checks pass (scan shift, electromigration, trunk rule) except the floorplan check, whose 60% ceiling the
+routed utilization exceeds by one point (61.0%), as `signoff/pending` lists.
+
+R7_TOP_STATUS
+
+The open items stand in `signoff/pending`.
 The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
