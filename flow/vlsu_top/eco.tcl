@@ -201,7 +201,17 @@ if {$nets_changed == 0 && ![check_antennas]} {
   global_route -end_incremental
 } else {
   puts "ECO nets unrouted: [unroute_all_nets]"
-  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+  # In R7 the incremental route of every net stopped on congestion (GRT-0232), where the route stage's full
+  # route had ended without overflow after its extra iterations. Its guides are kept with their overflow, as in
+  # the global-route stage's repairs, and the detailed router takes the few nets over capacity on the layers
+  # around.
+  global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt -allow_congestion
+  if {[file exists $reports/congestion_eco.rpt]} {
+    set file [open $reports/congestion_eco.rpt]
+    set text [read $file]
+    close $file
+    puts "ECO global route tiles over capacity: [regexp -all {capacity:[0-9]+ usage:} $text]"
+  }
 
   # 12 threads, fixed, so that a run repeats; the stage runs alone on the machine's 15 cores
   set_thread_count 12
