@@ -84,3 +84,22 @@ top placed at +0.041 ns.
    * - after the tree stage
      - +0.01 ns
      - -0.12 ns (TNS -0.50 ns), hold +0.08 ns
+   * - global route, end of stage
+     - -0.17 ns, TNS -0.84, no overflow, 1 h 56
+     - no overflow; 47 min (the final full route 18 min, one trunk net lost its rule there, GRT-0273)
+   * - detailed route
+     - 0 violations
+     - 0 violations, no antenna net, 8,297,956 um, 63 min
+   * - routed, before the ECO (extracted, slow and fast)
+     - -0.144 ns, TNS -0.409, hold +0.021
+     - -0.228 ns, TNS -1.661, hold +0.047
+
+The global-route stage ended at -3.53 ns (TNS -8.75 ns) on its own parasitics after its last full route, where the
+placement estimate of the same database read -0.05 ns; the routed extraction read -0.228 ns, so the difference lay
+in the global routes that the detailed router did not follow.
+
+The first ECO run (646 cells new or resized, 1,491 nets changed, 11 endpoints repaired to +0.078 ns in its
+estimate) stopped in the incremental global route of every net with GRT-0232, and ``make signoff`` ended there,
+with every stage of the routed top skipped. The ECO now keeps the guides of that route when it ends congested
+(d03fb89), as the global-route stage's repairs do, and ``make signoff`` was started again from the route stage's
+database.
