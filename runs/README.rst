@@ -320,6 +320,26 @@ run reaches global and detailed routing.
      - none
      - 0 (flow)
      - 62,537 cells at synthesis; partition sign-off PASS again on R4's layout
+   * - R7
+     - 01a543c
+     - vlsu_part
+     - rebuilt from an empty build folder by make signoff, signed off
+     - +0.661
+     - 0
+     - +0.045
+     - none
+     - 0 (sign-off DRC passes)
+     - 61.0% utilization; views from each corner's parasitics; SIGNOFF PASS, 29 groups
+   * - R7
+     - 01a543c to d03fb89
+     - vlsu_top
+     - routed; the ECO stage stopped twice, the route stage's database taken as final (TOP_ECO=0), GDS
+     - -0.228
+     - -1.660
+     - -0.070
+     - none
+     - 0 (flow)
+     - 67,382 cells at synthesis; register skew 0.234 ns routed
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -346,4 +366,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R3, rebuild after the machine was replaced <r3-rebuild-grt-overflow.rst>`_,
 `R4, rebuild with the ECO's slew limit <r4-rebuild-eco-slew.rst>`_,
 `R5, the designed clock distribution <r5-top-clock-distribution.rst>`_,
-`R6, scrub slots and the partitions' tree off the pin rows <r6-top-scrub-slots.rst>`_.
+`R6, scrub slots and the partitions' tree off the pin rows <r6-top-scrub-slots.rst>`_,
+`R7, both levels rebuilt on the mended RTL <r7-rtl-mends-rebuild.rst>`_.

@@ -103,3 +103,21 @@ estimate) stopped in the incremental global route of every net with GRT-0232, an
 with every stage of the routed top skipped. The ECO now keeps the guides of that route when it ends congested
 (d03fb89), as the global-route stage's repairs do, and ``make signoff`` was started again from the route stage's
 database.
+
+The second ECO run routed every net again along the congested guides to no violation (21 iterations), found 40
+nets over the antenna ratio, and its first antenna round stopped in ``detailed_route`` with DRT-0352 (input route
+guides are congested). Its routed database before the antenna rounds is kept in the build folder
+(``6_eco_routed.odb``) and was not signed off. For this session's verdict ``make signoff TOP_ECO=0`` took the route
+stage's database as the final one (``flow/vlsu_top/final.tcl``), so the ECO's repairs are not in the layout.
+
+Routed top, flow's final reports (route stage's extraction at each corner's scale)::
+
+    mode func corner slow   worst slack max -0.228  tns max -1.660  worst slack min -0.085
+    mode func corner fast   worst slack max  2.573  tns max  0.000  worst slack min -0.070
+    setup: u_lane_agen.u_data_gate.u_cell_copy_7/GATE -0.23, u_part1/req_wdata[46] -0.12, u_part1/req_wdata[45] -0.12,
+           u_load_buffer.head_need[57] -0.09
+    hold:  u_ctl_reset.u_stage1/D -0.07 (ctl_rst_n into the control reset synchronizer)
+
+    registers clk    slow  pins  7710  insertion min 3.639 mean 3.754 max 3.873 ns  skew 0.234 ns
+    u_part0..3       -0.007, -0.001, +0.005, -0.006 ns against the top's clk mean
+    tree cells 3164, nets on the trunk rule 1575
