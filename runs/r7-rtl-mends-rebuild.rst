@@ -121,3 +121,37 @@ Routed top, flow's final reports (route stage's extraction at each corner's scal
     registers clk    slow  pins  7710  insertion min 3.639 mean 3.754 max 3.873 ns  skew 0.234 ns
     u_part0..3       -0.007, -0.001, +0.005, -0.006 ns against the top's clk mean
     tree cells 3164, nets on the trunk rule 1575
+
+Sign-off
+--------
+
+``make signoff TOP_ECO=0`` (commit d03fb89), stages from ``build/signoff/stages.tsv``: partition sign-off 1,339 s,
+top GDS 317 s, top DRC without the extra rules 1,304 s, top sign-off 1,717 s, top scan simulation 2,131 s.
+
+- ``vlsu_part``: SIGNOFF PASS, 29 groups (``runs/reports/r7_signoff_part.txt``). Scan shift, electromigration and
+  trunk rule pass; the floorplan check fails at 61.0% utilization, as before.
+- ``vlsu_top``: SIGNOFF FAIL (``runs/reports/r7_signoff_top.txt``). 26 groups pass, LVS, IR (0.574%), antenna,
+  equivalence, rtl, gate-level runs (24 of 24), bench, coverage (100%, 99.3%) and mutants (28 of 30, 20 of 20)
+  among them, and DRC passes in its own run (``runs/reports/r7_signoff_top_drc.txt``). Failed::
+
+    slack       setup -0.2281 ns, u_dma_port.main_beat[18] to u_lane_agen.u_data_gate.u_cell_copy_7/GATE, 39 endpoints
+                hold -0.08547 ns at slow, -0.0705 ns at fast, ctl_rst_n to u_ctl_reset.u_stage1/D, 1 endpoint
+    electrical  slew 2.794 ns (at most 2.507) on u_xbar_req.credit_in[2]; 607.9 fF (at most 600) on place35574/X
+    clocks      slew 191.95 ps (at most 150) at typical on u_dma_port.skid_beat[148]/CLK, 1 of 8,139 pins
+
+  Each of these was in the ECO's reach (its estimate +0.078 ns, 675 slew misses repaired to 0.6 ns, that clock
+  buffer upsized), and the ECO stage did not finish. The hold miss on ``ctl_rst_n`` is a port path that the ECO
+  session leaves out of hold repair (it cuts hold into the ``ctl_clk`` registers).
+- Own checks on the routed top: check-clocks PASS (register skew 0.234 ns, partitions within 0.007 ns); memory BIST
+  on the netlists PASS (10,265 cycles) with its fault run; four-state check on the netlist PASS; floorplan check
+  PASS; electromigration and the merged grid PASS (VSS Metal1 16.9% at worst); scan shift PASS; trunk rule FAIL on
+  one net (``clknet_3_0_0_clkbuf_region2_registers_out``, 3.90 um on Metal2); flat timing FAIL (setup -0.228 ns on
+  41 endpoints, into the partitions -0.223 ns; hold -0.022 ns at slow and -0.033 ns at fast on the ``ctl_rst_n``
+  path).
+
+Open
+----
+
+The ECO stage must finish on this layout: its global route of every net needs room (or a route of the changed nets
+only that leaves no net open), and its antenna rounds need guides the detailed router accepts. The
+``ctl_rst_n`` hold miss needs hold repair on that port path. Not run on R7: the kit's extra DRC rules.
