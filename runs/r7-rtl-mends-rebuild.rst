@@ -149,6 +149,10 @@ top GDS 317 s, top DRC without the extra rules 1,304 s, top sign-off 1,717 s, to
   41 endpoints, into the partitions -0.223 ns; hold -0.022 ns at slow and -0.033 ns at fast on the ``ctl_rst_n``
   path).
 
+The routed top of R7 (``python3 flow/vlsu_top/picture.py build/vlsu_top/final.def``):
+
+.. image:: pictures/vlsu_top_routed_r7.png
+
 Open
 ----
 
