@@ -183,11 +183,14 @@ module vlsu_error_collect
 
   // each arrival goes to its own entry, so an entry takes at most one. the
   // two halves of a bank share its row and source, so an entry selects a bank.
-  always_comb begin
-    for (int e = 0; e < SLOTS; e++) begin
-      entry_pick[e] = '0;
+  for (genvar e = 0; e < SLOTS; e++) begin : g_entry
+    logic [3:0] place;
+
+    assign place = 4'(e) - double_tail;
+
+    always_comb begin
       for (int i = 0; i < SLOTS; i++) begin
-        entry_pick[e][i] = double_take[i] && (event_rank[i] == 4'(4'(e) - double_tail));
+        entry_pick[e][i] = double_take[i] && (event_rank[i] == place);
       end
       entry_write[e] = entry_pick[e] != '0;
       entry_record[e] = '0;
@@ -203,10 +206,8 @@ module vlsu_error_collect
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < SLOTS; e++) begin
+    always_ff @(posedge clk) begin
       if (entry_write[e]) begin
         {double_rmw[e], double_source[e], double_row[e]} <= entry_record[e];
         double_half[e] <= entry_half[e];

@@ -159,3 +159,7 @@ Open
 The ECO stage must finish on this layout: its global route of every net needs room (or a route of the changed nets
 only that leaves no net open), and its antenna rounds need guides the detailed router accepts. The
 ``ctl_rst_n`` hold miss needs hold repair on that port path. Not run on R7: the kit's extra DRC rules.
+
+After the run, CI's four-state check (Icarus) could not elaborate the collector's procedural entry loop, so that
+loop became a generate loop with the same function. The bench passes 16 of 16 and ``make xprop`` passes on the new
+text; the R7 layout was built from 01a543c and has not been checked against it.
