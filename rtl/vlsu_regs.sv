@@ -152,24 +152,29 @@ module vlsu_regs (
     end
 
   // inject_taken comes a cycle after the injection, so a pulse just after a
-  // write belongs to the earlier mask and leaves the new one armed
+  // write belongs to the earlier mask and leaves the new one armed. In the
+  // pulse's cycle without such a write, inject_armed_q still shows the mask
+  // that was taken: inject_armed, which the request path and the read see,
+  // is the register's state after the injection.
   logic inject_write;
   logic inject_written;
+  logic inject_armed_q;
 
   assign inject_write = core_write & (write_index == REG_ECC_INJECT) & write_strb[0];
+  assign inject_armed = inject_armed_q & ~(inject_taken & ~inject_written);
 
   always_ff @(posedge clk or negedge ctl_rst_n)
     if (!ctl_rst_n) begin
       inject_mask <= 7'd0;
-      inject_armed <= 1'b0;
+      inject_armed_q <= 1'b0;
       inject_written <= 1'b0;
     end else begin
       inject_written <= inject_write;
       if (inject_write) begin
         inject_mask <= write_data[6:0];
-        inject_armed <= |write_data[6:0];
+        inject_armed_q <= |write_data[6:0];
       end else if (inject_taken & !inject_written) begin
-        inject_armed <= 1'b0;
+        inject_armed_q <= 1'b0;
       end
     end
 

@@ -86,6 +86,7 @@ module vlsu_xbar_req
   logic [1:0][3:0]             dma_age;
   logic [BANKS-1:0][3:0]       scrub_age;
   logic [1:0]                  dma_old;
+  logic [1:0]                  dma_old_next;
   logic [BANKS-1:0]            scrub_old;
   logic [BANKS-1:0]            credit_in;
   logic [BANKS-1:0][CREDIT_W-1:0] credit_count;
@@ -99,6 +100,7 @@ module vlsu_xbar_req
   for (genvar j = 0; j < 2; j++) begin : g_dma_word
     assign dma_half[j] = dma_write ? {dma_wstrb[8*j + 4 +: 4] != 4'b0, dma_wstrb[8*j +: 4] != 4'b0} : 2'b11;
     assign dma_old[j] = dma_age[j] == 4'(AGE_LIMIT);
+    assign dma_old_next[j] = dma_valid && dma_word_pend[j] && !dma_grant[j] && (dma_old[j] || (dma_age[j] == 4'(AGE_LIMIT - 1)));
   end
 
   // scrub slots
@@ -194,7 +196,21 @@ module vlsu_xbar_req
     // and takes a slot from an aligned vector stream
     assign dma_want[b] = dma_valid && dma_word_pend[b % 2] && (dma_addr[5:4] == 2'(b / 2));
     assign land_ok[b] = (land_count[b] != LAND_W'(LANDING_DEPTH)) || land_release[b];
-    assign dma_aged = dma_want[b] && dma_old[b % 2];
+
+    // The aged term is a flop loaded with next cycle's dma_want && dma_old, which takes main_beat off the vector
+    // grant. A word left ungranted keeps its beat, so the value is exact while scan_en is low.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dma_aged <= 1'b0;
+      end else begin
+        dma_aged <= dma_old_next[b % 2] && (dma_addr[5:4] == 2'(b / 2));
+      end
+    end
+
+    dma_aged_exact : assert property (
+      @(posedge clk) disable iff (!rst_n || !reset_seen)
+      dma_aged == (dma_want[b] && dma_old[b % 2])
+    );
 
     assign scrub_aged = scrub_old[b];
     assign vec_ready = vec_want[b] && (e1_store || land_ok[b]);
@@ -228,7 +244,7 @@ module vlsu_xbar_req
   assign dma_beat_done = dma_valid && ((dma_word_pend & ~dma_grant) == 2'b0);
 
   // the ECC test mask goes to every half written in the first cycle with a write
-  assign inject_now = inject_armed && !inject_taken && ((req_valid & req_write) != '0);
+  assign inject_now = inject_armed && ((req_valid & req_write) != '0);
 
   for (genvar b = 0; b < BANKS; b++) begin : g_flip
     logic [1:0] written;
@@ -237,8 +253,8 @@ module vlsu_xbar_req
     assign req_check_flip[b] = {written[1] ? inject_mask : 7'b0, written[0] ? inject_mask : 7'b0};
   end
 
-  // armed falls one cycle after the taken pulse, so no mask is applied while
-  // the pulse is out. armed still high after that is a new mask.
+  // taken pulse to vlsu_regs, one cycle after the injection; inject_armed
+  // already reads low in that cycle unless the register was written again
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inject_taken <= 1'b0;

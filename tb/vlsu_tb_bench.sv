@@ -137,6 +137,7 @@ package vlsu_tb_bench_pkg;
     longint vector_accepted [$];
     longint dma_accepted [$];
     longint store_done_cycle = -1;
+    longint load_return_cycle = -1;
     longint dma_write_done_cycle = -1;
     longint vector_not_before = 0;
 
@@ -572,6 +573,7 @@ package vlsu_tb_bench_pkg;
       end
       vector_touch(expected.command, -1);
       latency = int'(bus.cycle - expected.accepted_cycle);
+      load_return_cycle = bus.cycle;
       if (latency > load_latency_max)
         load_latency_max = latency;
       if (latency < load_latency_min)

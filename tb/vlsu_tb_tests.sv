@@ -135,7 +135,66 @@ package vlsu_tb_tests_pkg;
         latency_worst = load_latency_max;
 
       $display("FIGURE load_to_use_cycles %0d", latency_worst);
+      run_aged_dma_neighbour();
       check_errors("latency");
+    endtask
+
+    // A DMA word that has waited 8 cycles takes its own bank ahead of the vector lanes, and no other bank. A strided
+    // store puts its eight lanes in bank 7 in eight cycles running, and a one-lane load of bank 5 follows it. A DMA
+    // write of bank 7's word (pair 3, word 1) is offered -2 to +14 cycles from the store, so that at one offset it
+    // waits the eight cycles of the store's lanes and ages in the load's first cycle. The load's data must follow the
+    // store's done pulse by the same number of cycles at every offset.
+    task aged_dma_case(int offset, bit with_dma, int row, output int gap, output int dma_wait);
+      vector_command_t store;
+      dma_request_t    request;
+      longint          start;
+      store = strided_command(1, 16 * row + 14, 64, 8'hff);
+      request = dma_command(1, 4 * (row + 16) + 3);
+      request.strb = 16'hff00;
+      wait_idle();
+      cycles(6);
+      start = bus.cycle;
+      vector_not_before = start + 4;
+      vector_queue.push_back(store);
+      vector_queue.push_back(lane_command(0, 16 * (row + 24) + 10, 0, 4'h0));
+      if (with_dma) begin
+        cycles(4 + offset);
+        dma_queue.push_back(request);
+      end
+      wait_idle();
+      gap = int'(load_return_cycle - store_done_cycle);
+      dma_wait = with_dma ? dma_write_latency_last : 0;
+    endtask
+
+    task run_aged_dma_neighbour();
+      dma_request_t request;
+      int gap_alone;
+      int wait_alone;
+      int gap;
+      int dma_wait;
+      int aged;
+      // the load's element, row 324 of bank 5, is written first; the DMA word alone gives its wait at an idle port
+      vector_queue.push_back(lane_command(1, 16 * 324 + 10, random32(), 4'hf));
+      wait_idle();
+      request = dma_command(1, 4 * 316 + 3);
+      request.strb = 16'hff00;
+      dma_queue.push_back(request);
+      wait_idle();
+      wait_alone = dma_write_latency_last;
+      aged_dma_case(0, 0, 300, gap_alone, dma_wait);
+      aged = 0;
+      for (int offset = -2; offset <= 14; offset++) begin
+        aged_dma_case(offset, 1, 300, gap, dma_wait);
+        if (dma_wait >= wait_alone + 8)
+          aged++;
+        if (gap != gap_alone)
+          fail($sformatf("a bank-5 load behind a bank-7 store, DMA word of bank 7 offered at %0d: its data came %0d cycles after the store's done pulse, %0d without the DMA word",
+                         offset, gap, gap_alone));
+      end
+      $display("load of bank 5 behind a bank-7 store: %0d cycles from the store's done pulse to its data without DMA; the DMA word alone waited %0d cycles and waited its 8 more at %0d offsets",
+               gap_alone, wait_alone, aged);
+      if (aged == 0)
+        fail("bench: at no offset did the DMA word of bank 7 wait its 8 cycles");
     endtask
 
     // lane conflicts, masks, strides and the wait bound of dma and scrub requests
@@ -1949,6 +2008,150 @@ package vlsu_tb_tests_pkg;
                first_new);
       if (last_old < -12 || first_new > 12)
         fail("bench: the offsets did not reach both sides of the register write");
+      run_inject_rearm_pair();
+    endtask
+
+    // two one-lane stores taken at consecutive edges, offered -6 to +12 cycles from the ECC_INJECT write. The mask
+    // goes to the first write request issued after arming, so the first store carries 38 and the second 31 at exactly
+    // one offset: the one where the write arms the register in the first store's request cycle.
+    typedef enum int {PAIR_OLD_NONE, PAIR_OLD_NEW, PAIR_NEW_NONE} pair_outcome_t;
+
+    task rearm_pair_case(int offset, output pair_outcome_t outcome);
+      int          first;
+      int          second;
+      int          third;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic [31:0] third_data;
+      logic [31:0] after;
+      logic [31:0] last;
+      logic [31:0] status;
+      logic [31:0] counts;
+      logic [1:0]  response;
+      logic [6:0]  first_seen;
+      logic [6:0]  second_seen;
+      logic [6:0]  third_seen;
+      longint      start;
+      longint      write_cycle;
+      int          singles;
+      string       what;
+      what = $sformatf("store pair at offset %0d from the ECC_INJECT write", offset);
+      // banks 0, 2 and 1 of rows 384 to 402
+      first = 6144 + 16 * (offset + 6);
+      second = first + 4;
+      third = first + 2;
+      first_data = random32();
+      second_data = random32();
+      third_data = random32();
+
+      wait_idle();
+      reg_write(REG_ECC_INJECT, {25'h0, REARM_OLD_MASK});
+      reg_expect(REG_ECC_INJECT, '1, {1'b1, 24'h0, REARM_OLD_MASK}, {what, ", armed before"});
+      cycles(8);
+
+      ctl_sample();
+      ctl_drive();
+      start = bus.cycle;
+      write_cycle = -1;
+      vector_accepted.delete();
+      vector_not_before = start + REARM_STORE_LEAD + offset;
+      vector_queue.push_back(lane_command(1, first, first_data, 4'hf));
+      vector_queue.push_back(lane_command(1, second, second_data, 4'hf));
+      fork
+        begin
+          cycles(12);
+          axi_write(REG_ECC_INJECT, {25'h0, REARM_NEW_MASK}, 4'hf, 0, response);
+          if (response != RESP_OKAY)
+            fail($sformatf("%s: ECC_INJECT write answered %b", what, response));
+        end
+        begin
+          while (!(bus.axi_awvalid && bus.axi_wvalid))
+            @(negedge bus.clk);
+          write_cycle = bus.cycle;
+        end
+        wait_vector_sent();
+      join
+      wait_idle();
+      if (vector_accepted.size() != 2)
+        fail($sformatf("bench: %s: %0d stores taken, 2 expected", what, vector_accepted.size()));
+      else begin
+        expect_distance({what, ": the first store"}, write_cycle, vector_accepted[0], offset);
+        expect_distance({what, ": the second store"}, vector_accepted[0], vector_accepted[1], 1);
+      end
+      cycles(8);
+      reg_read(REG_ECC_INJECT, after);
+
+      // a third store takes whatever the register still holds
+      vector_queue.push_back(lane_command(1, third, third_data, 4'hf));
+      wait_idle();
+      cycles(8);
+      reg_read(REG_ECC_INJECT, last);
+
+      load_either_mask(first, first_data, REARM_OLD_MASK, REARM_NEW_MASK);
+      load_either_mask(second, second_data, REARM_OLD_MASK, REARM_NEW_MASK);
+      load_either_mask(third, third_data, REARM_OLD_MASK, REARM_NEW_MASK);
+      first_seen = mask_seen(first, first_data);
+      second_seen = mask_seen(second, second_data);
+      third_seen = mask_seen(third, third_data);
+
+      if (first_seen == REARM_OLD_MASK && second_seen == 7'h00 && after == {1'b1, 24'h0, REARM_NEW_MASK}
+          && third_seen == REARM_NEW_MASK)
+        outcome = PAIR_OLD_NONE;
+      else if (first_seen == REARM_OLD_MASK && second_seen == REARM_NEW_MASK && after == {1'b0, 24'h0, REARM_NEW_MASK}
+               && third_seen == 7'h00)
+        outcome = PAIR_OLD_NEW;
+      else if (first_seen == REARM_NEW_MASK && second_seen == 7'h00 && after == {1'b0, 24'h0, REARM_NEW_MASK}
+               && third_seen == 7'h00)
+        outcome = PAIR_NEW_NONE;
+      else begin
+        outcome = PAIR_OLD_NONE;
+        fail({$sformatf("%s: the stores carried masks %02h and %02h, ECC_INJECT then read %08h and a third store carried %02h",
+                        what, first_seen, second_seen, after, third_seen),
+              "; expected 38, none, 80000031 and 31, or 38, 31, 00000031 and none, or 31, none, 00000031 and none"});
+      end
+      if (last != {1'b0, 24'h0, REARM_NEW_MASK})
+        fail($sformatf("%s: ECC_INJECT reads %08h after the third store, expected 00000031", what, last));
+
+      drain_log(status, counts);
+      singles = (first_seen != 0) + (second_seen != 0) + (third_seen != 0);
+      if (counts != 32'(singles))
+        fail($sformatf("%s: ERR_COUNT reads %08h, expected %0d corrected", what, counts, singles));
+      if (status[1])
+        fail($sformatf("%s: overflow set with %0d corrected errors", what, singles));
+      if (log_records.size() != singles)
+        fail($sformatf("%s: %0d log records for %0d masked stores", what, log_records.size(), singles));
+      reg_write(REG_ERR_STATUS, 32'h2);
+      reg_write(REG_ERR_CLEAR, 32'h1);
+      cycles(8);
+      model.events.delete();
+    endtask
+
+    task run_inject_rearm_pair();
+      pair_outcome_t outcome;
+      pair_outcome_t previous;
+      int both;
+      int both_offset;
+      previous = PAIR_OLD_NONE;
+      both = 0;
+      both_offset = 0;
+      for (int offset = -6; offset <= 12; offset++) begin
+        rearm_pair_case(offset, outcome);
+        if (outcome < previous)
+          fail($sformatf("store pair at offset %0d: outcome %s after %s at a smaller offset", offset, outcome.name(),
+                         previous.name()));
+        if (outcome == PAIR_OLD_NEW) begin
+          both++;
+          both_offset = offset;
+        end
+        previous = outcome;
+      end
+      $display("ECC_INJECT rewritten beside two stores in consecutive cycles: old then new mask at %0d offsets (offset %0d)",
+               both, both_offset);
+      if (both != 1)
+        fail($sformatf("store pair: the first store carried 38 and the second 31 at %0d offsets, expected exactly one",
+                       both));
+      if (previous != PAIR_NEW_NONE)
+        fail("bench: the store pair's offsets did not reach the side where both stores follow the write");
     endtask
 
     // double errors on eight rows of one bank half, read one row per cycle
