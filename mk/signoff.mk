@@ -1,6 +1,6 @@
 .PHONY: signoff-part signoff-top signoff-scripts signoff-stages-selftest part-scan-sim-selftest check-floorplan-final \
   check-floorplan-final-part check-floorplan-final-top check-trunk-rule check-trunk-rule-part check-trunk-rule-top \
-  check-trunk-rule-selftest check-floorplan-scan-selftest
+  check-trunk-rule-selftest check-floorplan-scan-selftest check-antenna-strict-top check-antenna-strict-selftest
 
 FINAL_NETLISTS := SIM_TOP_NETLIST=build/vlsu_top/final.v SIM_PART_NETLIST=build/vlsu_part/final.v \
   TOP_SCAN_DB=build/vlsu_top/final.odb PART_SCAN_DB=build/vlsu_part/final.odb \
@@ -37,7 +37,7 @@ TOP_SCAN_THREADS := 2
 lane_openroad = TOP_OPENROAD='$(subst -threads $(TOP_FLOW_THREADS),-threads $(1),$(TOP_OPENROAD))'
 
 # stages and lanes
-SELFTEST_STEPS := flat-timing-selftest em-check-selftest signoff-stages-selftest
+SELFTEST_STEPS := flat-timing-selftest em-check-selftest signoff-stages-selftest check-antenna-strict-selftest
 PART_CHECK_STEPS := sim-cells part-scan-sim part-scan-sim-selftest check-floorplan-final-part check-trunk-rule-part \
   check-trunk-rule-selftest
 PART_HANDOFF_STEPS := em-check-part handoff-part
@@ -46,8 +46,10 @@ TOP_CHECK_STEPS := em-check-top em-merged-grid em-merged-grid-selftest check-clo
 TOP_LAYOUT_STEPS := mbist-sim mbist-sim-fault xprop-netlist xprop-netlist-selftest check-floorplan-final-top \
   check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule-top handoff-top
 TOP_SCAN_STEPS := top-scan-sim top-scan-sim-selftest
+# the stricter antenna deck takes the DRC's threads once the DRC has ended
+TOP_ANTENNA_STEPS := check-antenna-strict-top
 SIGNOFF_STAGES := part-build top-cts top-gds part-signoff top-drc top-signoff $(SELFTEST_STEPS) $(PART_CHECK_STEPS) \
-  $(PART_HANDOFF_STEPS) $(TOP_CHECK_STEPS) $(TOP_LAYOUT_STEPS) $(TOP_SCAN_STEPS)
+  $(PART_HANDOFF_STEPS) $(TOP_CHECK_STEPS) $(TOP_LAYOUT_STEPS) $(TOP_SCAN_STEPS) $(TOP_ANTENNA_STEPS)
 
 # every check of the block but drc, which runs on its own and records no figure
 SIGNOFF_TOP_ONLY := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
@@ -120,11 +122,15 @@ stage-top-layout-checks: stage-top-gds $(PARTITION_STAGES)
 stage-top-scan: stage-top-gds $(PARTITION_STAGES)
 	$(call lane,$(TOP_SCAN_THREADS),top-gds,$(TOP_SCAN_STEPS),$(TOP_LANE))
 
-stage-verdict: stage-top-drc stage-top-checks stage-top-layout-checks stage-top-scan
+stage-top-antenna: stage-top-drc
+	$(call lane,$(SIGNOFF_DRC_JOBS),top-gds,$(TOP_ANTENNA_STEPS),$(TOP_LANE))
+
+stage-verdict: stage-top-drc stage-top-antenna stage-top-checks stage-top-layout-checks stage-top-scan
 	python3 scripts/stage_verdict.py $(STAGE_TABLE) $(SIGNOFF_CORES) $(SIGNOFF_STAGES)
 
 .PHONY: stage-part-build stage-selftests stage-part-checks stage-part-signoff stage-part-handoff stage-top-cts \
-  stage-top-gds stage-top-drc stage-top-signoff stage-top-checks stage-top-layout-checks stage-top-scan stage-verdict
+  stage-top-gds stage-top-drc stage-top-antenna stage-top-signoff stage-top-checks stage-top-layout-checks stage-top-scan \
+  stage-verdict
 
 signoff-stages-selftest:
 	scripts/stage_selftest.sh
@@ -140,7 +146,7 @@ signoff-top: top-gds
 signoff-scripts: part-scan-sim part-scan-sim-selftest top-scan-sim top-scan-sim-selftest mbist-sim mbist-sim-fault \
   xprop-netlist xprop-netlist-selftest part-corner-spef flat-timing flat-timing-selftest em-check em-check-selftest \
   check-floorplan-final check-floorplan-selftest check-floorplan-scan-selftest check-trunk-rule check-trunk-rule-selftest \
-  check-clocks check-clocks-selftest em-merged-grid em-merged-grid-selftest
+  check-clocks check-clocks-selftest em-merged-grid em-merged-grid-selftest check-antenna-strict-top check-antenna-strict-selftest
 
 part-scan-sim-selftest: build/vlsu_part/final.odb
 	scripts/scan_shift_sim_selftest.sh build/vlsu_part/final.v build/vlsu_part/final.odb build/vlsu_part/scan_sim_selftest
@@ -162,6 +168,14 @@ check-trunk-rule-part:
 
 check-trunk-rule-top:
 	$(TOP_OPENROAD) -python scripts/check_trunk_rule.py build/vlsu_top/final.odb
+
+# The kit's antenna deck made stricter (scripts/antenna_strict.sh) on the top's GDS, which holds the partitions'
+# cells: gate polygons over the ratio of 220 fail, those over 200 are listed.
+check-antenna-strict-top:
+	scripts/antenna_strict.sh build/vlsu_top/final.gds vlsu_top build/vlsu_top/antenna_strict $(SIGNOFF_DRC_JOBS)
+
+check-antenna-strict-selftest:
+	scripts/antenna_strict_selftest.sh build/checks/selftest/antenna_strict
 
 # The check must reject the partition before detailed routing, where no trunk has a wire yet.
 check-trunk-rule-selftest:

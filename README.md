@@ -78,7 +78,7 @@ between the levels were set for the planned count.
 
 CI (`.ci/run`) runs the lock, design, bench, coverage and mutant checks of both levels, the four-state check of the
 control outputs after reset with its self-test, the partition flow through placement, early sign-off of both levels,
-and the floorplan check with its self-test.
+the floorplan check with its self-test, and the self-test of the stricter antenna check's report reader.
 
 The RTL was frozen at commit 6b6961e. Each later change has a reason from a report or a failing test and is listed,
 with the checks run on it, in doc/specification.rst (RTL freeze).
@@ -112,6 +112,7 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make em-merged-grid` | the same over one grid of the top and its four partitions, fed from the five taps of each rail |
 | `make check-clocks` | the routed top's clock skew and each partition's offset against the specification's targets |
 | `make check-trunk-rule` | double-width clock trunks on the routed nets |
+| `make check-antenna-strict-top` | the kit's antenna deck made stricter (a gate counts as protected only by a diode joined at or below the layer judged) on the top's GDS; over a ratio of 220 fails, over 200 is listed (outside sign-off, which passes the kit's own deck) |
 | `make model` | the two Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
 
