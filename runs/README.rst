@@ -350,6 +350,16 @@ run reaches global and detailed routing.
      - none
      - 0 (sign-off DRC passes)
      - 66,977 cells at synthesis; placement -0.40 ns; register skew 0.175 ns routed
+   * - R9
+     - b303663 (route), e9698db (sign-off)
+     - vlsu_top
+     - routed, ECO finished, GDS; sign-off FAIL on one antenna net, slack open at -0.000364 ns on one endpoint
+     - -0.0004
+     - -0.0004
+     - +0.062
+     - none
+     - 0 (sign-off DRC passes)
+     - 67,284 cells at synthesis; placement +0.125 ns; register skew 0.280 ns routed
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -378,4 +388,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R5, the designed clock distribution <r5-top-clock-distribution.rst>`_,
 `R6, scrub slots and the partitions' tree off the pin rows <r6-top-scrub-slots.rst>`_,
 `R7, both levels rebuilt on the mended RTL <r7-rtl-mends-rebuild.rst>`_,
-`R8, the top rebuilt with an ECO that finishes <r8-top-rebuild-eco.rst>`_.
+`R8, the top rebuilt with an ECO that finishes <r8-top-rebuild-eco.rst>`_,
+`R9, the top rebuilt on the registered aged-DMA term <r9-top-retime-rebuild.rst>`_.

@@ -17,6 +17,8 @@ command -v klayout >/dev/null || { echo "antenna_strict: FAIL, klayout is not in
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || { echo "antenna_strict: FAIL, no antenna deck at $decks"; exit 1; }
 mkdir -p "$out"
+# klayout's report() reads a relative path against the deck's folder, not the working directory
+gds=$(realpath "$gds"); out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/strict.log"
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" "$decks/antenna.drc" > "$out/strict.drc"
@@ -28,5 +30,6 @@ klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="
   -rd threads="$threads" > "$out/strict.log" 2>&1 \
   || { tail -20 "$out/strict.log"; echo "antenna_strict: FAIL, klayout stopped"; exit 1; }
 grep -q "Executing rule Ant.i" "$out/strict.log" || { echo "antenna_strict: FAIL, the deck did not reach its last rule"; exit 1; }
+[ -f "$out/antenna.lyrdb" ] || { echo "antenna_strict: FAIL, klayout wrote no report at $out/antenna.lyrdb"; exit 1; }
 python3 scripts/antenna_strict_report.py "$out/antenna.lyrdb" | tee "$out/report.txt"
 exit "${PIPESTATUS[0]}"

@@ -8,67 +8,65 @@ registers with the error log, and an IEEE 1149.1 TAP with one memory BIST contro
 clock is 115.2 MHz. The design is described in [doc/specification.rst](doc/specification.rst) and its ports and
 registers in [doc/interface.rst](doc/interface.rst).
 
-![routed top](runs/pictures/vlsu_top_routed_r8.png)
+![routed top](runs/pictures/vlsu_top_routed_r9.png)
 
-The picture shows the routed top of run R8: the four partitions along the north edge and the crossbar strip below
-them.
+The picture shows the routed top of run R9: the four partitions' abstracts along the north edge and the crossbar
+strip below them, under the power grid.
 
 ## Status
 
 Neither level is signed off as a whole yet. Run R7 ([runs/r7-rtl-mends-rebuild.rst](runs/r7-rtl-mends-rebuild.rst))
 rebuilt both levels on the RTL of commit 01a543c, which mends an ECC_INJECT write that met an injection, one-edge
 core and control resets, and double-error records lost while the log had room, and on partition views written from
-each corner's own parasitics. Run R8 ([runs/r8-top-rebuild-eco.rst](runs/r8-top-rebuild-eco.rst)) rebuilt the top
-on commit cff0e05, whose collector differs from 01a543c only in how its entry writes are written, with the ECO
-stage of c1a2f93.
+each corner's own parasitics. Run R9 ([runs/r9-top-retime-rebuild.rst](runs/r9-top-retime-rebuild.rst)) rebuilt the
+top on commit b303663, which gives the request path the ECC_INJECT armed state as it stands after an injection and
+registers each bank's aged-DMA term one cycle ahead, with `make signoff` on e9698db.
 
-The partition `vlsu_part` is signed off: SIGNOFF PASS with 29 groups in R8's `make signoff`, among them setup,
+The partition `vlsu_part` is signed off: SIGNOFF PASS with 29 groups in R9's `make signoff`, among them setup,
 hold, DRC, LVS, gate-level simulation, equivalence, coverage and mutants
-([runs/reports/r8_signoff_part.txt](runs/reports/r8_signoff_part.txt)). Its own checks pass (scan shift,
+([runs/reports/r9_signoff_part.txt](runs/reports/r9_signoff_part.txt)). Its own checks pass (scan shift,
 electromigration, trunk rule) except the floorplan check, whose 60% ceiling the routed utilization exceeds by one
 point (61.0%), as `signoff/pending` lists.
 
-The top `vlsu_top` of R8 is not signed off. Its ECO stage now finishes (every net rerouted to no violation, no
-antenna net) and mends the hold miss on `ctl_rst_n` and the slew, capacitance and clock-slew misses of R7. Sign-off
-fails on slack alone: setup -0.573 ns at the slow corner on 307 endpoints, all from the DMA port's beat register
-through the vector grant into the load buffer and lane address generation
-([runs/reports/r8_signoff_top.txt](runs/reports/r8_signoff_top.txt)). LVS, DRC, static IR drop (0.571%), antenna,
-equivalence, the gate-level runs, bench, coverage, mutants, electrical and clocks pass. Register skew is 0.175 ns
-and the partitions sit within 0.032 ns of the registers' mean. The memory BIST on the netlists, the four-state
-check, scan shift, electromigration and the floorplan check of the top pass, and two short clock nets are off the
-trunk rule. The R7 netlist met 0.35 ns more on the same paths, so their margin depends on synthesis and placement;
-the run record names the RTL change that takes them off the grant.
+The top `vlsu_top` of R9 is not signed off. Sign-off fails on one antenna net that the ECO's antenna rounds left
+(Metal2, ratio 234.86 against 200), and setup misses by 0.000364 ns on one endpoint, the write data into
+`u_part3` ([runs/reports/r9_signoff_top.txt](runs/reports/r9_signoff_top.txt)); R8's 307 failing endpoints through
+the vector grant are gone. LVS, DRC, static IR drop (0.575%), equivalence, the gate-level runs, bench, coverage,
+mutants, electrical and clocks pass. Register skew is 0.280 ns and the partitions sit within 0.049 ns of the
+registers' mean. The memory BIST on the netlists, the four-state check, scan shift, electromigration and the
+floorplan check of the top pass; one short clock net is off the trunk rule, and flat timing reads the write-data
+path 0.104 ns short.
 
 The open items stand in `signoff/pending`.
 The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, 6b6961e |
-| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, 6b6961e |
+| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, top sign-off, R9, b303663 |
+| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, top sign-off, R9, b303663 |
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,280 (RTL), 10,265 (placed netlists) | bench, 4368771; `make mbist-sim`, c3e7e97 |
-| coverage, top | 90% of lines and branches | 100% and 99.3% | top sign-off, R8, cff0e05 |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | top sign-off, R8, cff0e05 |
+| coverage, top | 90% of lines and branches | 100% and 99.35% | top sign-off, R9, b303663 |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | top sign-off, R9, b303663 |
 | mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P10, 6b6961e |
 | partition cells | 16,000 planned | 13,543 at synthesis, 23,153 routed (without fill) | P10, 6b6961e |
-| top cells | 15,000 planned | 66,977 at synthesis | R8, cff0e05 |
+| top cells | 15,000 planned | 67,284 at synthesis | R9, b303663 |
 | partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 61.0% routed, 1.261:1 | P10, 6b6961e |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup and hold, routed | no violation | met at sign-off (setup +0.473 ns, hold +0.040 ns) | R8 sign-off of R7's partition, 01a543c |
+| partition setup and hold, routed | no violation | met at sign-off (setup +0.473 ns, hold +0.040 ns) | R9 sign-off of R7's partition, 01a543c |
 | partition slew and capacitance | kit limits | met | P10, 6b6961e |
 | partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 1.946 ns, 862 of 862 trunk nets on the rule | P10, 6b6961e |
 | partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
 | partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.571% (sign-off) | R8, c1a2f93 |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.575% (sign-off) | R9, b303663 |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 27.4% (VSS Metal1 rail), 14.3% on TopMetal2, 4.9% on the partitions' pins | R4, ac1ca28 on |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
-| top detailed routing | no violation | 0 violations after the ECO, 8,143,860 um, no antenna net at sign-off | R8, c1a2f93 |
-| top setup and hold, routed | no violation | setup -0.573 ns (307 endpoints, TNS -88.16 ns), hold +0.065 ns, sign-off, after the ECO | R8, c1a2f93 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, views from each corner's parasitics | R8 (partition of R7), 01a543c |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on slack alone; LVS, DRC without the extra rules, IR, antenna, equiv, gatesim, mutants, electrical and clocks pass | R8, c1a2f93 |
+| top detailed routing | no violation | 0 violations after the ECO, 8,181,196 um, one antenna net at sign-off | R9, b303663 |
+| top setup and hold, routed | no violation | setup -0.000364 ns (1 endpoint), hold +0.062 ns, sign-off, after the ECO | R9, b303663 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, views from each corner's parasitics | R9 (partition of R7), 01a543c |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on one antenna net, slack open (-0.000364 ns); LVS, DRC without the extra rules, IR, equiv, gatesim, mutants, electrical and clocks pass | R9, b303663 |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
