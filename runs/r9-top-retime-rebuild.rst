@@ -127,4 +127,10 @@ Open
 Runs after the sign-off
 -----------------------
 
-Results of the two runs named above are added here when they end.
+- Sign-off with the pending rows of R9 (``signoff run signoff/vlsu_top.toml --only antenna,slack --out
+  build/signoff/vlsu_top_r9b``): antenna OPEN (the same net, 234.86) and slack OPEN (-0.000364 ns), so with every
+  other group as in the full run the top stands open, not signed off.
+- Stricter antenna deck on R9's GDS (by hand, 14 threads, about 35 min): FAIL, 12 gate polygons over 200 and 4 over
+  220: 281.6 on Metal4 at x 4159.6, y 864.8 um, inside ``u_part3``'s outline just above its pin row, as R7's worst
+  were, and 235.8 on Metal2 at x 501.0, y 285.3 um in the strip, which is likely the gate of sign-off's antenna net
+  (234.86). The others lie at 200.2 to 219.2, the two at 201.9 and 219.2 inside the partition's own cell as in R8.

@@ -35,7 +35,8 @@ the vector grant are gone. LVS, DRC, static IR drop (0.575%), equivalence, the g
 mutants, electrical and clocks pass. Register skew is 0.280 ns and the partitions sit within 0.049 ns of the
 registers' mean. The memory BIST on the netlists, the four-state check, scan shift, electromigration and the
 floorplan check of the top pass; one short clock net is off the trunk rule, and flat timing reads the write-data
-path 0.104 ns short.
+path 0.104 ns short. The stricter antenna deck outside sign-off (`make check-antenna-strict-top`) flags two
+gates over its ratio of 220, one of them likely the gate of sign-off's antenna net.
 
 The open items stand in `signoff/pending`.
 The history is in [runs/README.rst](runs/README.rst).
