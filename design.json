@@ -77,7 +77,7 @@
       "+test=reset_tap +then=tap_states",
       "+test=bist +then=bist_abort",
       "+test=ordering",
-      "+test=ordering +seed=2",
+      "+test=ordering +seed=2 +then=axi_backpressure",
       "+test=reset_core +seed=2"
     ]
   },

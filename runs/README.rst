@@ -370,6 +370,16 @@ run reaches global and detailed routing.
      - none
      - 0
      - 3 cells and 8 nets changed by the last repair; antenna net split; stricter antenna deck 2 gates over 220
+   * - M4
+     - working tree after 33aff44
+     - vlsu_top
+     - testbench: response-channel monitor and axi_backpressure; two vlsu_regs mutants
+     -
+     -
+     -
+     -
+     -
+     - bench 16 of 16 as committed; 0 of 12 runs pass with either mutant
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -400,4 +410,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R7, both levels rebuilt on the mended RTL <r7-rtl-mends-rebuild.rst>`_,
 `R8, the top rebuilt with an ECO that finishes <r8-top-rebuild-eco.rst>`_,
 `R9, the top rebuilt on the registered aged-DMA term <r9-top-retime-rebuild.rst>`_,
-`R10, the top's ECO with a last repair on its own extraction <r10-top-eco-last-repair.rst>`_.
+`R10, the top's ECO with a last repair on its own extraction <r10-top-eco-last-repair.rst>`_,
+`M4, AXI4-Lite response mutants <m4-axi-response-mutants.rst>`_.

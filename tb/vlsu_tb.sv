@@ -183,6 +183,11 @@ module vlsu_tb;
     if (bench != null && bench.judging)
       bench.monitor();
 
+  // a control reset pulse may fall between two falling edges of clk
+  always @(negedge bus.ctl_rst_n)
+    if (bench != null)
+      bench.axi_control_reset();
+
   always @(posedge bus.clk)
     if (bench != null && bus.cycle == bench.watchdog_cycles)
       bench.watchdog();

@@ -450,6 +450,68 @@ package vlsu_tb_bench_pkg;
     logic [127:0] response_held_data;
     logic [1:0]   response_held_fault;
 
+    // AXI4-Lite responses, at the ports in every test, sampled where the master samples them: in the last core
+    // cycle of each control cycle. A response that the master has not taken keeps its valid and its payload,
+    // each write whose address and data were both taken gets one write response, and each read address one read
+    // response. A control reset ends the transfers in flight without a response.
+    int          axi_aw_taken = 0;
+    int          axi_w_taken = 0;
+    int          axi_ar_taken = 0;
+    int          axi_b_taken = 0;
+    int          axi_r_taken = 0;
+    bit          axi_b_waiting = 0;
+    logic [1:0]  axi_b_waiting_resp;
+    bit          axi_r_waiting = 0;
+    logic [33:0] axi_r_waiting_payload;
+
+    function void axi_control_reset();
+      axi_aw_taken = 0;
+      axi_w_taken = 0;
+      axi_ar_taken = 0;
+      axi_b_taken = 0;
+      axi_r_taken = 0;
+      axi_b_waiting = 0;
+      axi_r_waiting = 0;
+    endfunction
+
+    function void check_axi_responses();
+      int writes;
+      if (!bus.ctl_rst_n) begin
+        axi_control_reset();
+        return;
+      end
+      if (!bus.ctl_clk_en)
+        return;
+      if (axi_b_waiting && (!bus.axi_bvalid || bus.axi_bresp != axi_b_waiting_resp))
+        fail($sformatf("axi write response dropped or changed before bready: bvalid %b bresp %b, was bresp %b",
+                       bus.axi_bvalid, bus.axi_bresp, axi_b_waiting_resp));
+      if (axi_r_waiting && (!bus.axi_rvalid || {bus.axi_rresp, bus.axi_rdata} != axi_r_waiting_payload))
+        fail($sformatf("axi read response dropped or changed before rready: rvalid %b rresp %b rdata %08h, was %b %08h",
+                       bus.axi_rvalid, bus.axi_rresp, bus.axi_rdata, axi_r_waiting_payload[33:32],
+                       axi_r_waiting_payload[31:0]));
+      writes = axi_aw_taken < axi_w_taken ? axi_aw_taken : axi_w_taken;
+      if (bus.axi_bvalid && axi_b_taken >= writes)
+        fail($sformatf("axi write response valid with none owed: %0d writes taken, %0d responses taken",
+                       writes, axi_b_taken));
+      if (bus.axi_rvalid && axi_r_taken >= axi_ar_taken)
+        fail($sformatf("axi read response valid with none owed: %0d read addresses taken, %0d responses taken",
+                       axi_ar_taken, axi_r_taken));
+      if (bus.axi_bvalid && bus.axi_bready)
+        axi_b_taken++;
+      if (bus.axi_rvalid && bus.axi_rready)
+        axi_r_taken++;
+      axi_b_waiting = bus.axi_bvalid && !bus.axi_bready;
+      axi_b_waiting_resp = bus.axi_bresp;
+      axi_r_waiting = bus.axi_rvalid && !bus.axi_rready;
+      axi_r_waiting_payload = {bus.axi_rresp, bus.axi_rdata};
+      if (bus.axi_awvalid && bus.axi_awready)
+        axi_aw_taken++;
+      if (bus.axi_wvalid && bus.axi_wready)
+        axi_w_taken++;
+      if (bus.axi_arvalid && bus.axi_arready)
+        axi_ar_taken++;
+    endfunction
+
     function void monitor();
       if (core_quiet && (bus.vec_cmd_ready || bus.dma_req_ready || bus.vec_ld_valid || bus.dma_rsp_valid || bus.vec_st_done || bus.dma_wr_done))
         fail($sformatf("core port active in reset: cmd_ready %b dma_ready %b ld_valid %b rsp_valid %b st_done %b wr_done %b",
@@ -458,6 +520,7 @@ package vlsu_tb_bench_pkg;
         fail($sformatf("control port active in reset: awready %b wready %b arready %b bvalid %b rvalid %b err_irq %b",
                        bus.axi_awready, bus.axi_wready, bus.axi_arready, bus.axi_bvalid, bus.axi_rvalid, bus.err_irq));
 
+      check_axi_responses();
       track_closure();
 
       if (bus.vec_cmd_valid && bus.vec_cmd_ready)
@@ -723,6 +786,12 @@ package vlsu_tb_bench_pkg;
 
     task axi_write(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobe,
                              input int order, output logic [1:0] response);
+      axi_write_held(address, value, strobe, order, 0, response);
+    endtask
+
+    // bready stays low for ready_delay control cycles of a valid response before it is taken
+    task axi_write_held(input logic [7:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                        input int order, input int ready_delay, output logic [1:0] response);
       bit aw_done;
       bit w_done;
       bit b_done;
@@ -741,7 +810,7 @@ package vlsu_tb_bench_pkg;
         bus.axi_wvalid = !w_done && (order != 1 || aw_done);
         bus.axi_wdata = value;
         bus.axi_wstrb = strobe;
-        bus.axi_bready = 1'b1;
+        bus.axi_bready = ready_delay == 0;
         ctl_sample();
         both = aw_done && w_done;
         if (bus.axi_awvalid && bus.axi_awready)
@@ -751,8 +820,12 @@ package vlsu_tb_bench_pkg;
         if (bus.axi_bvalid) begin
           if (!both)
             fail($sformatf("axi write response to %02h before its address and data were taken", address));
-          response = bus.axi_bresp;
-          b_done = 1;
+          if (bus.axi_bready) begin
+            response = bus.axi_bresp;
+            b_done = 1;
+          end else begin
+            ready_delay--;
+          end
         end
         ctl_drive();
         waited++;

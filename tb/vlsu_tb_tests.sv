@@ -2199,6 +2199,34 @@ package vlsu_tb_tests_pkg;
       cycles(8);
     endtask
 
+    // AXI4-Lite back-pressure: write responses left waiting 0 to 3 control cycles for bready, in each order of
+    // address and data, and read data left waiting for rready, with OKAY and SLVERR. The port monitor checks that
+    // a waiting response keeps its valid and payload and that no response comes twice.
+    task run_axi_backpressure();
+      logic [31:0] value;
+      logic [1:0]  response;
+      for (int delay = 0; delay <= 3; delay++)
+        for (int order = 0; order <= 2; order++) begin
+          axi_write_held(REG_SCRUB_INTERVAL, 32'(16'h0100 + 16 * delay + order), 4'h3, order, delay, response);
+          if (response != RESP_OKAY)
+            fail($sformatf("SCRUB_INTERVAL write, order %0d, bready %0d cycles late, answered %b", order, delay, response));
+          reg_expect(REG_SCRUB_INTERVAL, 32'h0000_ffff, 32'(16'h0100 + 16 * delay + order),
+                     $sformatf("written in order %0d with bready %0d cycles late", order, delay));
+        end
+      for (int delay = 0; delay <= 3; delay++) begin
+        axi_write_held(REG_UNMAPPED, 32'hffff_ffff, 4'hf, 0, delay, response);
+        if (response != RESP_SLVERR)
+          fail($sformatf("unmapped write with bready %0d cycles late answered %b", delay, response));
+        axi_read(REG_ID, delay, value, response);
+        if (response != RESP_OKAY || value != ID_VALUE)
+          fail($sformatf("ID read with rready %0d cycles late answered %b with %08h", delay, response, value));
+        axi_read(REG_UNMAPPED, delay, value, response);
+        if (response != RESP_SLVERR || value != 0)
+          fail($sformatf("unmapped read with rready %0d cycles late answered %b with %08h", delay, response, value));
+      end
+      reg_expect(REG_SCRUB_INTERVAL, 32'h0000_ffff, 32'h0000_0132, "after the back-pressure writes");
+    endtask
+
     task run_double_log();
       int element [8];
 
@@ -2238,6 +2266,7 @@ package vlsu_tb_tests_pkg;
         "dma_rmw": run_dma_rmw();
         "inject_rearm": run_inject_rearm();
         "double_log": run_double_log();
+        "axi_backpressure": run_axi_backpressure();
         default: fail($sformatf("no test named %s", name));
       endcase
     endtask
