@@ -69,7 +69,7 @@ $(PART_BUILD)/4_cts.odb: $(PART_BUILD)/cts.inputs
 part-cts: $(PART_BUILD)/4_cts.odb
 
 $(PART_BUILD)/grt.inputs: $(PART_BUILD)/4_cts.odb FORCE
-	$(call part_inputs,$(PART_BUILD)/4_cts.odb $(PART_FLOW)/common.tcl $(PART_FLOW)/grt.tcl $(PART_FLOW)/macro_hold.tcl $(PART_FLOW)/func.sdc)
+	$(call part_inputs,$(PART_BUILD)/4_cts.odb $(PART_FLOW)/common.tcl $(PART_FLOW)/grt.tcl $(PART_FLOW)/diodes.tcl $(PART_FLOW)/macro_hold.tcl $(PART_FLOW)/func.sdc)
 
 # The global router drops a clock trunk's non-default rule where it finds no
 # room for it, with only a warning (GRT-0273), so the stage fails on it.

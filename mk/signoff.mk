@@ -1,6 +1,7 @@
 .PHONY: signoff-part signoff-top signoff-scripts signoff-stages-selftest part-scan-sim-selftest check-floorplan-final \
   check-floorplan-final-part check-floorplan-final-top check-trunk-rule check-trunk-rule-part check-trunk-rule-top \
-  check-trunk-rule-selftest check-floorplan-scan-selftest check-antenna-strict-top check-antenna-strict-selftest
+  check-trunk-rule-selftest check-floorplan-scan-selftest check-antenna-strict-top check-antenna-strict-selftest \
+  check-antenna-strict-part
 
 FINAL_NETLISTS := SIM_TOP_NETLIST=build/vlsu_top/final.v SIM_PART_NETLIST=build/vlsu_part/final.v \
   TOP_SCAN_DB=build/vlsu_top/final.odb PART_SCAN_DB=build/vlsu_part/final.odb \
@@ -39,7 +40,7 @@ lane_openroad = TOP_OPENROAD='$(subst -threads $(TOP_FLOW_THREADS),-threads $(1)
 # stages and lanes
 SELFTEST_STEPS := flat-timing-selftest em-check-selftest signoff-stages-selftest check-antenna-strict-selftest
 PART_CHECK_STEPS := sim-cells part-scan-sim part-scan-sim-selftest check-floorplan-final-part check-trunk-rule-part \
-  check-trunk-rule-selftest
+  check-trunk-rule-selftest check-antenna-strict-part
 PART_HANDOFF_STEPS := em-check-part handoff-part
 # The electromigration checks read the sign-off's IR runs; the others need only the routed top.
 TOP_CHECK_STEPS := em-check-top em-merged-grid em-merged-grid-selftest check-clocks check-clocks-selftest flat-timing
@@ -173,6 +174,11 @@ check-trunk-rule-top:
 # cells: gate polygons over the ratio of 220 fail, those over 200 are listed.
 check-antenna-strict-top:
 	scripts/antenna_strict.sh build/vlsu_top/final.gds vlsu_top build/vlsu_top/antenna_strict $(SIGNOFF_DRC_JOBS)
+
+# The same deck on the partition's own GDS, where its input pins join no wire of the top, with the partition's
+# check lane's threads.
+check-antenna-strict-part:
+	scripts/antenna_strict.sh build/vlsu_part/final.gds vlsu_part build/vlsu_part/antenna_strict $(PART_CHECK_THREADS)
 
 check-antenna-strict-selftest:
 	scripts/antenna_strict_selftest.sh build/checks/selftest/antenna_strict

@@ -33,6 +33,9 @@ while pending:
             continue
         inst = iterm.getInst()
         master = inst.getMaster()
+        # a diode is neither a buffer nor a leaf: the net stays a trunk
+        if master.getName() == "sg13g2_antennanp":
+            continue
         if BUFFER.match(master.getName()):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:

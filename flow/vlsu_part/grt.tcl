@@ -21,6 +21,13 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# diodes at the macros' inputs (diodes.tcl), before the first global route,
+# so that it routes them with everything else
+source $flow_dir/diodes.tcl
+add_macro_diodes
+detailed_placement
+check_placement -verbose
+
 # global route
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
@@ -44,6 +51,16 @@ repair_timing -hold -hold_margin 0.08 -verbose
 # The macros' inputs keep 0.3 ns (macro_hold.tcl has the reason), and their
 # setup slack stays above 1 ns.
 pad_macro_inputs 0.3 1.0
+global_route -start_incremental
+# the repairs put delay cells ahead of macro inputs, whose new nets need diodes
+add_macro_diodes
+detailed_placement
+global_route -end_incremental
+# Legalizing those diodes among the delay cells by the macros moved cells by
+# 1.3 um on average and left bank 1's mask inputs at -0.05 ns (run P12), so
+# setup is repaired once more on the new routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
