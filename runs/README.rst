@@ -371,7 +371,7 @@ run reaches global and detailed routing.
      - 0
      - 3 cells and 8 nets changed by the last repair; antenna net split; stricter antenna deck 2 gates over 220
    * - M4
-     - working tree after 33aff44
+     - a96e6ad
      - vlsu_top
      - testbench: response-channel monitor and axi_backpressure; two vlsu_regs mutants
      -
@@ -380,6 +380,16 @@ run reaches global and detailed routing.
      -
      -
      - bench 16 of 16 as committed; 0 of 12 runs pass with either mutant
+   * - P12
+     - f46c55f
+     - vlsu_part
+     - diodes beside the SRAM inputs; from an empty build folder to sign-off; SIGNOFF PASS
+     - +0.075
+     - 0
+     - +0.033
+     - none
+     - 0
+     - 767 pin diodes; stricter antenna deck on the partition's GDS: no gate over 200
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -411,4 +421,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R8, the top rebuilt with an ECO that finishes <r8-top-rebuild-eco.rst>`_,
 `R9, the top rebuilt on the registered aged-DMA term <r9-top-retime-rebuild.rst>`_,
 `R10, the top's ECO with a last repair on its own extraction <r10-top-eco-last-repair.rst>`_,
-`M4, AXI4-Lite response mutants <m4-axi-response-mutants.rst>`_.
+`M4, AXI4-Lite response mutants <m4-axi-response-mutants.rst>`_,
+`P12, diodes at the partition's SRAM inputs <p12-partition-input-diodes.rst>`_.

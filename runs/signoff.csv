@@ -9,18 +9,18 @@ vlsu_part,bench_stride2_elements_per_cycle,6.825
 vlsu_part,bench_unaligned_elements_per_cycle,6.825
 vlsu_part,bench_workload_end_ns,12673
 vlsu_part,bench_workload_start_ns,8237
-vlsu_part,cell_area_um2,475146
+vlsu_part,cell_area_um2,479245
 vlsu_part,core_area_um2,1.42012e+06
 vlsu_part,die_area_um2,1.44916e+06
 vlsu_part,excepted_endpoints,0
 vlsu_part,exceptions,6
-vlsu_part,hold_slack_ns,0.040047
+vlsu_part,hold_slack_ns,0.032613
 vlsu_part,period_ns,8.68
-vlsu_part,power_mw,29.7988
-vlsu_part,setup_slack_ns,0.472612
+vlsu_part,power_mw,29.92
+vlsu_part,setup_slack_ns,0.075222
 vlsu_part,synth_cells,13543
 vlsu_part,timed_endpoints,26367
-vlsu_part,wire_length_um,1.46797e+06
+vlsu_part,wire_length_um,1.4858e+06
 vlsu_top,bench_dma_read_wait_cycles,15
 vlsu_top,bench_dma_write_wait_cycles,10
 vlsu_top,bench_load_to_use_cycles,7

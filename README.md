@@ -15,29 +15,34 @@ strip below them, under the power grid.
 
 ## Status
 
-Both levels are signed off on the layout of run R10
-([runs/r10-top-eco-last-repair.rst](runs/r10-top-eco-last-repair.rst)): SIGNOFF PASS for `vlsu_part` (29 groups,
-[runs/reports/r10_signoff_part.txt](runs/reports/r10_signoff_part.txt)) and for `vlsu_top` (30 groups,
-[runs/reports/r10_signoff_top.txt](runs/reports/r10_signoff_top.txt)), among them setup, hold, DRC, LVS, antenna,
-IR drop, gate-level simulation, equivalence, coverage and mutants. The top was laid out on commit b303663 (run R9,
-[runs/r9-top-retime-rebuild.rst](runs/r9-top-retime-rebuild.rst)), which gives the request path the ECC_INJECT
-armed state as it stands after an injection and registers each bank's aged-DMA term one cycle ahead; R10 ran
-`make signoff` on c9ef8cf, whose ECO stage ends with a last repair on its own extraction and routes again only the
-nets it changes (3 cells and 8 nets in R10). The partition is that of run R7
-([runs/r7-rtl-mends-rebuild.rst](runs/r7-rtl-mends-rebuild.rst)), with views written from each corner's own
-parasitics. The top's sign-off verdict comes from one run of every check after `make signoff`, whose own top run
-had still carried two pending rows that R10 no longer needed (antenna and slack, both passing under them).
+The partition is signed off on the layout of run P12
+([runs/p12-partition-input-diodes.rst](runs/p12-partition-input-diodes.rst)): SIGNOFF PASS for `vlsu_part`
+(29 groups, setup +0.075 ns, hold +0.033 ns, [runs/reports/p12_signoff_part.txt](runs/reports/p12_signoff_part.txt)),
+built from an empty build folder with a diode beside every SRAM input. The stricter antenna deck now runs on the
+partition's own GDS as well (`make check-antenna-strict-part`) and passes there: no gate over a ratio of 200.
 
-Top: setup +0.230 ns at slow and hold +0.062 ns at fast at sign-off, static IR drop 0.5745%, power 185.6 mW,
-register skew 0.280 ns with the partitions within 0.049 ns of the registers' mean. Flat timing through the
-partitions' own netlists and parasitics passes (setup +0.125 ns, hold +0.065 ns). The memory BIST on the netlists,
-the four-state check, scan shift, electromigration, the merged grid and the floorplan check of the top pass. The top's DRC also passes with the kit's extra rules (a run of `--only drc` with `extra_rules = true` set for that run alone, 3,915 s at -j 10, [runs/reports/r10_signoff_top_drc_extra.txt](runs/reports/r10_signoff_top_drc_extra.txt)).
+The top's last sign-off, SIGNOFF PASS in run R10 ([runs/r10-top-eco-last-repair.rst](runs/r10-top-eco-last-repair.rst),
+30 groups, [runs/reports/r10_signoff_top.txt](runs/reports/r10_signoff_top.txt)), was made on the partition of run R7,
+before those diodes, and so does not hold for this commit: the top has not yet been laid out and signed off on
+P12's partition. The top's figures below that name R10 describe that earlier layout. R10's top was laid out on
+commit b303663 (run R9, [runs/r9-top-retime-rebuild.rst](runs/r9-top-retime-rebuild.rst)); its ECO ends with a last
+repair on its own extraction. There, setup was +0.230 ns at slow and hold +0.062 ns at fast, static IR drop 0.5745%,
+power 185.6 mW, register skew 0.280 ns; flat timing through the partitions' netlists, the memory BIST on the
+netlists, the four-state check, scan shift, electromigration, the merged grid, the floorplan check of the top and
+the top's DRC with the kit's extra rules
+([runs/reports/r10_signoff_top_drc_extra.txt](runs/reports/r10_signoff_top_drc_extra.txt)) passed.
 
-Own checks that fail, as `signoff/pending` lists: the stricter antenna deck outside sign-off
-(`make check-antenna-strict-top`) finds two gates at 281.6 against its 220 inside `u_part3`'s outline by its
-Metal4 pins, most likely (read from their positions) the top's wire reaching a gate inside the partition, which the
-top's antenna repair cannot see because the partition's abstract gives its input pins no gate area; one short clock net of the top is off the trunk rule; the routed partition's utilization (61.0%) lies
-one point over the floorplan check's 60% ceiling.
+The testbench watches the AXI4-Lite response channels at the ports in every run, and a test leaves responses
+waiting for `axi_bready` and `axi_rready` (run M4, [runs/m4-axi-response-mutants.rst](runs/m4-axi-response-mutants.rst)):
+a write response that stayed valid after it was taken had passed every run before.
+
+Own checks that fail, as `signoff/pending` lists: on R10's top, the stricter antenna deck
+(`make check-antenna-strict-top`) found two gates at 281.6 against its 220 inside `u_part3`'s outline by its
+Metal4 pins, most likely (read from their positions) the top's wire reaching the gate behind a partition input,
+which the top's antenna repair cannot see; diodes beside those gates inside the partition were tried in P12 and
+congested the partition's pin corridor, so they rely on the diode that the top puts beside each partition input.
+One short clock net of R10's top is off the trunk rule; the routed partition's utilization (61.0%) lies one point
+over the floorplan check's 60% ceiling.
 
 The open items stand in `signoff/pending`.
 The history is in [runs/README.rst](runs/README.rst).
@@ -49,17 +54,17 @@ The history is in [runs/README.rst](runs/README.rst).
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,280 (RTL), 10,265 (placed netlists) | bench, 4368771; `make mbist-sim`, c3e7e97 |
 | coverage, top | 90% of lines and branches | 100% and 99.35% | top sign-off, R10 (b303663 RTL) |
 | mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | top sign-off, R10 (b303663 RTL) |
-| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | P10, 6b6961e |
+| mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 (90%, 85%) | P12 sign-off, f46c55f |
 | partition cells | 16,000 planned | 13,543 at synthesis, 23,153 routed (without fill) | P10, 6b6961e |
 | top cells | 15,000 planned | 67,284 at synthesis | R9, b303663 |
-| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 61.0% routed, 1.261:1 | P10, 6b6961e |
+| partition utilization and aspect | 52%, about 1.3:1 | 52% at floorplan, 61.0% routed, 1.261:1 | P12, f46c55f |
 | top aspect | about 2:1 | 2.000:1 (4,414.08 x 2,207.52 um) | T2, 3fa6e09 |
 | channels between partitions | at most 30 um | 30 um | T2, 3fa6e09 |
-| partition setup and hold, routed | no violation | met at sign-off (setup +0.473 ns, hold +0.040 ns) | R10 sign-off of R7's partition, 01a543c |
+| partition setup and hold, routed | no violation | met at sign-off (setup +0.075 ns, hold +0.033 ns) | P12, f46c55f |
 | partition slew and capacitance | kit limits | met | P10, 6b6961e |
 | partition clock tree | fanout 8, double-width trunks | skew 0.273 ns, latency 1.946 ns, 862 of 862 trunk nets on the rule | P10, 6b6961e |
-| partition DRC, LVS, antennas | clean | clean (main and extra decks) | P10, 6b6961e |
-| partition static IR drop | 0.6% of the supply | 0.098% at 29.3 mW | P10, 6b6961e |
+| partition DRC, LVS, antennas | clean | clean at sign-off; the stricter antenna deck finds no gate over 200 | P12, f46c55f |
+| partition static IR drop | 0.6% of the supply | 0.078% at 29.9 mW | P12, f46c55f |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
 | top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.5745% (sign-off) | R10, c9ef8cf |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 27.4% (VSS Metal1 rail), 14.3% on TopMetal2, 4.9% on the partitions' pins | R4, ac1ca28 on |
@@ -67,8 +72,8 @@ The history is in [runs/README.rst](runs/README.rst).
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
 | top detailed routing | no violation | 0 violations after the ECO and its last repair, 8,181,318 um, no antenna net at sign-off | R10, c9ef8cf |
 | top setup and hold, routed | no violation | setup +0.230 ns, hold +0.062 ns, sign-off, after the ECO | R10, c9ef8cf |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, views from each corner's parasitics | R10 (partition of R7), 01a543c |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups; DRC with the kit's extra rules passes in a run of its own | R10, c9ef8cf |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, views from each corner's parasitics | P12, f46c55f |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, on R7's partition; not yet run on P12's partition | R10, c9ef8cf |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
@@ -113,6 +118,7 @@ rumur for the protocol models, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-clocks` | the routed top's clock skew and each partition's offset against the specification's targets |
 | `make check-trunk-rule` | double-width clock trunks on the routed nets |
 | `make check-antenna-strict-top` | the kit's antenna deck made stricter (a gate counts as protected only by a diode joined at or below the layer judged) on the top's GDS; over a ratio of 220 fails, over 200 is listed (outside sign-off, which passes the kit's own deck) |
+| `make check-antenna-strict-part` | the same deck on the partition's own GDS, where its input pins join no wire of the top |
 | `make model` | the two Murphi models (outside CI) |
 | `bash .ci/run` | what CI runs |
 
