@@ -390,6 +390,16 @@ run reaches global and detailed routing.
      - none
      - 0
      - 767 pin diodes; stricter antenna deck on the partition's GDS: no gate over 200
+   * - R11
+     - f46c55f
+     - vlsu_top
+     - rebuilt on P12's partition by make signoff; sign-off stage 29 groups pass (drc in its own stage, PASS)
+     - +0.203
+     - 0
+     - +0.053
+     - none
+     - 0
+     - 8,219,948 um; trunk rule fails on 5 nets; one full run of every group not made
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -422,4 +432,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R9, the top rebuilt on the registered aged-DMA term <r9-top-retime-rebuild.rst>`_,
 `R10, the top's ECO with a last repair on its own extraction <r10-top-eco-last-repair.rst>`_,
 `M4, AXI4-Lite response mutants <m4-axi-response-mutants.rst>`_,
-`P12, diodes at the partition's SRAM inputs <p12-partition-input-diodes.rst>`_.
+`P12, diodes at the partition's SRAM inputs <p12-partition-input-diodes.rst>`_,
+`R11, the top rebuilt on P12's partition <r11-top-on-p12-partition.rst>`_.

@@ -31,16 +31,16 @@ vlsu_top,bench_stride2_elements_per_cycle,6.825
 vlsu_top,bench_unaligned_elements_per_cycle,6.825
 vlsu_top,bench_workload_end_ns,12673
 vlsu_top,bench_workload_start_ns,8237
-vlsu_top,cell_area_um2,1.30018e+06
+vlsu_top,cell_area_um2,1.29407e+06
 vlsu_top,core_area_um2,9.48983e+06
 vlsu_top,die_area_um2,9.74417e+06
 vlsu_top,excepted_endpoints,132
 vlsu_top,exceptions,12
-vlsu_top,hold_slack_ns,0.062204
+vlsu_top,hold_slack_ns,0.053315
 vlsu_top,max_delays_ns,8.68
 vlsu_top,period_ns,8.68
-vlsu_top,power_mw,185.624
-vlsu_top,setup_slack_ns,0.230204
+vlsu_top,power_mw,185.238
+vlsu_top,setup_slack_ns,0.203393
 vlsu_top,synth_cells,67284
-vlsu_top,timed_endpoints,56931
-vlsu_top,wire_length_um,8.18132e+06
+vlsu_top,timed_endpoints,56934
+vlsu_top,wire_length_um,8.21995e+06

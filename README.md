@@ -23,8 +23,10 @@ partition's own GDS as well (`make check-antenna-strict-part`) and passes there:
 
 The top's last sign-off, SIGNOFF PASS in run R10 ([runs/r10-top-eco-last-repair.rst](runs/r10-top-eco-last-repair.rst),
 30 groups, [runs/reports/r10_signoff_top.txt](runs/reports/r10_signoff_top.txt)), was made on the partition of run R7,
-before those diodes, and so does not hold for this commit: the top has not yet been laid out and signed off on
-P12's partition. The top's figures below that name R10 describe that earlier layout. R10's top was laid out on
+before those diodes. Run R11 ([runs/r11-top-on-p12-partition.rst](runs/r11-top-on-p12-partition.rst)) laid the
+top out again on P12's partition with `make signoff`: its sign-off stage passes 29 groups (setup +0.203 ns, hold
++0.053 ns, IR 0.568%, 185.2 mW) and its DRC stage passes, but the one run of every group that gives the verdict was
+not made, and its trunk rule fails on five nets. The top's figures below that name R10 describe the earlier layout. R10's top was laid out on
 commit b303663 (run R9, [runs/r9-top-retime-rebuild.rst](runs/r9-top-retime-rebuild.rst)); its ECO ends with a last
 repair on its own extraction. There, setup was +0.230 ns at slow and hold +0.062 ns at fast, static IR drop 0.5745%,
 power 185.6 mW, register skew 0.280 ns; flat timing through the partitions' netlists, the memory BIST on the
