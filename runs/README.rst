@@ -399,7 +399,7 @@ run reaches global and detailed routing.
      - +0.053
      - none
      - 0
-     - 8,219,948 um; trunk rule fails on 5 nets; one full run of every group not made
+     - 8,219,948 um; SIGNOFF PASS in one run of every group (30); trunk rule fails on 5 nets; stricter antenna deck: none over 220
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,

@@ -21,41 +21,40 @@ The partition is signed off on the layout of run P12
 built from an empty build folder with a diode beside every SRAM input. The stricter antenna deck now runs on the
 partition's own GDS as well (`make check-antenna-strict-part`) and passes there: no gate over a ratio of 200.
 
-The top's last sign-off, SIGNOFF PASS in run R10 ([runs/r10-top-eco-last-repair.rst](runs/r10-top-eco-last-repair.rst),
-30 groups, [runs/reports/r10_signoff_top.txt](runs/reports/r10_signoff_top.txt)), was made on the partition of run R7,
-before those diodes. Run R11 ([runs/r11-top-on-p12-partition.rst](runs/r11-top-on-p12-partition.rst)) laid the
-top out again on P12's partition with `make signoff`: its sign-off stage passes 29 groups (setup +0.203 ns, hold
-+0.053 ns, IR 0.568%, 185.2 mW) and its DRC stage passes, but the one run of every group that gives the verdict was
-not made, and its trunk rule fails on five nets. The top's figures below that name R10 describe the earlier layout. R10's top was laid out on
-commit b303663 (run R9, [runs/r9-top-retime-rebuild.rst](runs/r9-top-retime-rebuild.rst)); its ECO ends with a last
-repair on its own extraction. There, setup was +0.230 ns at slow and hold +0.062 ns at fast, static IR drop 0.5745%,
-power 185.6 mW, register skew 0.280 ns; flat timing through the partitions' netlists, the memory BIST on the
-netlists, the four-state check, scan shift, electromigration, the merged grid, the floorplan check of the top and
-the top's DRC with the kit's extra rules
-([runs/reports/r10_signoff_top_drc_extra.txt](runs/reports/r10_signoff_top_drc_extra.txt)) passed.
+The top is signed off on the layout of run R11 ([runs/r11-top-on-p12-partition.rst](runs/r11-top-on-p12-partition.rst)),
+laid out again on P12's partition with `make signoff` on f46c55f: SIGNOFF PASS for `vlsu_top` in one run of every
+group (30 groups, [runs/reports/r11_signoff_top_verdict.txt](runs/reports/r11_signoff_top_verdict.txt)), with setup
++0.203 ns at slow and hold +0.053 ns at fast, static IR drop 0.568%, power 185.2 mW. Flat timing through the
+partitions' netlists (setup +0.1225 ns, hold +0.0621 ns), the clock check, memory BIST on the netlists, the
+four-state check, scan shift, electromigration, the merged grid, the floorplan check of the top and the stricter
+antenna deck on the top's GDS (no gate over 220; the highest 200.6) passed on R11. The top's DRC with the kit's extra
+rules was last run on R10's layout ([runs/reports/r10_signoff_top_drc_extra.txt](runs/reports/r10_signoff_top_drc_extra.txt)).
 
 The testbench watches the AXI4-Lite response channels at the ports in every run, and a test leaves responses
 waiting for `axi_bready` and `axi_rready` (run M4, [runs/m4-axi-response-mutants.rst](runs/m4-axi-response-mutants.rst)):
 a write response that stayed valid after it was taken had passed every run before.
 
-Own checks that fail, as `signoff/pending` lists: on R10's top, the stricter antenna deck
-(`make check-antenna-strict-top`) found two gates at 281.6 against its 220 inside `u_part3`'s outline by its
-Metal4 pins, most likely (read from their positions) the top's wire reaching the gate behind a partition input,
-which the top's antenna repair cannot see; diodes beside those gates inside the partition were tried in P12 and
-congested the partition's pin corridor, so they rely on the diode that the top puts beside each partition input.
-One short clock net of R10's top is off the trunk rule; the routed partition's utilization (61.0%) lies one point
-over the floorplan check's 60% ceiling.
+Own checks that fail, as `signoff/pending` lists: on R11's top the trunk rule fails on five clock nets, the four
+nets into the partitions' clk pins (the flow counted the diode beside each partition input as a leaf, so it gave
+them no trunk rule) and one 3.99 um Metal2 stub; the routed partition's utilization (61.0%) lies one point over the
+floorplan check's 60% ceiling; and `make signoff` on R11 took longer than 5 h by the sum of its stage times.
+
+A known weakness: the partition's abstract gives its input pins no antenna gate area, so neither the top's antenna
+repair nor sign-off's top run sees the gates behind a partition input. R10's GDS had two such gates at 281.6 by
+`u_part3`'s Metal4 pins, found by the stricter deck; R11's has none over 200.6. Diodes beside those gates inside the
+partition were tried in P12 and congested the partition's pin corridor, so they rely on the diode that the top
+puts beside each partition input, and on the stricter deck run on each top GDS.
 
 The open items stand in `signoff/pending`.
 The history is in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run, commit |
 | --- | --- | --- | --- |
-| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, top sign-off, R10 (b303663 RTL) |
-| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, top sign-off, R10 (b303663 RTL) |
+| sustained unit-stride throughput | 8 elements per cycle | 8 | bench, top sign-off, R11 (f46c55f) |
+| load-to-use without a bank conflict | at most 7 cycles | 7 | bench, top sign-off, R11 (f46c55f) |
 | memory BIST, 16 macros in parallel | within 50,000 cycles | 10,280 (RTL), 10,265 (placed netlists) | bench, 4368771; `make mbist-sim`, c3e7e97 |
-| coverage, top | 90% of lines and branches | 100% and 99.35% | top sign-off, R10 (b303663 RTL) |
-| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | top sign-off, R10 (b303663 RTL) |
+| coverage, top | 90% of lines and branches | 100% and 99.35% | top sign-off, R11 (f46c55f) |
+| mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | top sign-off, R11 (f46c55f) |
 | mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 (90%, 85%) | P12 sign-off, f46c55f |
 | partition cells | 16,000 planned | 13,543 at synthesis, 23,153 routed (without fill) | P10, 6b6961e |
 | top cells | 15,000 planned | 67,284 at synthesis | R9, b303663 |
@@ -68,14 +67,14 @@ The history is in [runs/README.rst](runs/README.rst).
 | partition DRC, LVS, antennas | clean | clean at sign-off; the stricter antenna deck finds no gate over 200 | P12, f46c55f |
 | partition static IR drop | 0.6% of the supply | 0.078% at 29.9 mW | P12, f46c55f |
 | partition supply electromigration | 60% of the LEF DC limit at 1.25x | 17.6% (Metal1 rail) | P10, 6b6961e |
-| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.5745% (sign-off) | R10, c9ef8cf |
+| top static IR drop | 1.0% of the supply (the top's share of 2%) | 0.568% (sign-off) | R11, f46c55f |
 | top supply electromigration | 60% of the LEF DC limit at 1.25x | 27.4% (VSS Metal1 rail), 14.3% on TopMetal2, 4.9% on the partitions' pins | R4, ac1ca28 on |
 | top setup and hold, clock tree | no violation | setup -0.64 ns (TNS -54.7 ns), hold +0.08 ns, at the slow corner's scaled parasitics | T6, c867eae |
 | top setup and hold, global route | no violation | setup +0.10 ns, hold +0.08 ns, global-route parasitics at the corners' scale | T7, e8d3b24 |
-| top detailed routing | no violation | 0 violations after the ECO and its last repair, 8,181,318 um, no antenna net at sign-off | R10, c9ef8cf |
-| top setup and hold, routed | no violation | setup +0.230 ns, hold +0.062 ns, sign-off, after the ECO | R10, c9ef8cf |
+| top detailed routing | no violation | 0 violations after the ECO and its last repair, 8,219,948 um, no antenna net at sign-off; the stricter antenna deck finds no gate over 220 | R11, f46c55f |
+| top setup and hold, routed | no violation | setup +0.203 ns, hold +0.053 ns, sign-off, after the ECO | R11, f46c55f |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 groups, views from each corner's parasitics | P12, f46c55f |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, on R7's partition; not yet run on P12's partition | R10, c9ef8cf |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 groups, on P12's partition | R11, f46c55f |
 | memory BIST on netlists | 16 macros within 50,000 cycles | 10,265 cycles, all pass on the final netlists of both levels | `make mbist-sim`, T7E, T7E2 and P11 |
 
 The partition's figures come from sign-off on its routed database, with the kit's nominal RC rules scaled by 1.12
