@@ -400,6 +400,16 @@ run reaches global and detailed routing.
      - none
      - 0
      - 8,219,948 um; SIGNOFF PASS in one run of every group (30); trunk rule fails on 5 nets; stricter antenna deck: none over 220
+   * - R12
+     - 0c19678
+     - vlsu_top
+     - R11 from global route with the trunk rule on the nets into the partitions' clk pins; trial, not kept
+     - -0.138
+     - -0.211
+     - +0.065
+     - none
+     - 0
+     - 8,189,428 um; sign-off slack FAIL (5 endpoints); trunk rule fails on the one stub only
 
 Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `T1 and T2, top synthesis and placement <t1-t2-top-placement.rst>`_,
@@ -433,4 +443,5 @@ Records: `P1 and P2, partition placement <p1-p2-partition-placement.rst>`_,
 `R10, the top's ECO with a last repair on its own extraction <r10-top-eco-last-repair.rst>`_,
 `M4, AXI4-Lite response mutants <m4-axi-response-mutants.rst>`_,
 `P12, diodes at the partition's SRAM inputs <p12-partition-input-diodes.rst>`_,
-`R11, the top rebuilt on P12's partition <r11-top-on-p12-partition.rst>`_.
+`R11, the top rebuilt on P12's partition <r11-top-on-p12-partition.rst>`_,
+`R12, the trunk rule on the nets into the partitions' clk pins <r12-top-trunk-rule-trial.rst>`_.

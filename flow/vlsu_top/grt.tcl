@@ -124,9 +124,8 @@ puts "registers moved off the tree's upper levels: $moved"
 
 # trunk rule
 # Every clock net that reaches no register or latch is a trunk above the last buffer level. Nets into the
-# partitions' clock pins count as trunks, because the partitions' own buffers lie below them. A diode on a
-# clock net (the partition pin diodes above) is neither a buffer nor a leaf, so the net stays a trunk, as
-# scripts/check_trunk_rule.py counts it. Trunks get double width and double spacing.
+# partitions' clock pins count as trunks, because the partitions' own buffers lie below them. Trunks get
+# double width and double spacing.
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
   create_ndr -name clock_trunk \
     -width {Metal1 0.32 Metal2:Metal5 0.40 TopMetal1 3.28} \
@@ -140,7 +139,6 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
     if {[regexp {^sg13g2_(buf|inv|slgcp|dlygate4sd3)_} [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }

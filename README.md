@@ -35,8 +35,10 @@ waiting for `axi_bready` and `axi_rready` (run M4, [runs/m4-axi-response-mutants
 a write response that stayed valid after it was taken had passed every run before.
 
 Own checks that fail, as `signoff/pending` lists: on R11's top the trunk rule fails on five clock nets, the four
-nets into the partitions' clk pins (the flow counted the diode beside each partition input as a leaf, so it gave
-them no trunk rule) and one 3.99 um Metal2 stub; the routed partition's utilization (61.0%) lies one point over the
+nets into the partitions' clk pins (the flow counts the diode beside each partition input as a leaf, so it gives
+them no trunk rule) and one 3.99 um Metal2 stub; run R12
+([runs/r12-top-trunk-rule-trial.rst](runs/r12-top-trunk-rule-trial.rst)) gave the four nets the rule, but the
+rebuilt top missed setup by 0.138 ns at sign-off, so the flow stays as R11's; the routed partition's utilization (61.0%) lies one point over the
 floorplan check's 60% ceiling; and `make signoff` on R11 took longer than 5 h by the sum of its stage times.
 
 A known weakness: the partition's abstract gives its input pins no antenna gate area, so neither the top's antenna
